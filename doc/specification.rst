@@ -1,0 +1,594 @@
+CDEF Strength Search Engine Specification
+=========================================
+
+``cdef_search`` is the CDEF strength search engine of the AV1 real-time encoder
+for 10-bit 4:2:0 video. For every 64x64 superblock it finds the direction and
+variance of each 8x8 luma block once, then filters the deblocked pixels with up
+to 8 luma and 4 chroma strength pairs and up to 4 luma refinement pairs, exactly
+as the AV1 CDEF filter does, and sums the squared error against the source
+pixels. The errors go to frame-level selection on a 64-bit result stream. The
+video SoC carries two encoder pipes with one engine each.
+
+The engine is one flat block on ASAP7, closed at 1.1 GHz (909 ps) with about
+50,000 standard cells, ten 256x128 pixel memories and two 256x64 error memories.
+Its ports, stream formats and registers are specified in the CDEF Strength
+Search Engine Interface, which this document calls the interface specification.
+
+
+Units
+-----
+
+Every unit is one module in one file. ``LANES`` (L below) is the only sizing
+parameter. It may take the values 4 to 8 (6 is planned) and is set after the
+first synthesis to the value whose logic cell count comes nearest 50,000. The
+count is that of the synthesized netlist without buffers and ties, as sign-off
+counts it. Hold buffers at the memory inputs, scan hold buffers and clock trees
+come on top, and the final instance count is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Unit
+     - Modules
+     - Function
+   * - Window buffers
+     - ``pixel_writer``, ``window_reader``, ``sram_256x128``
+     - Stream writers, ping-pong set control, read addresses, alignment and the
+       5-row window registers
+   * - Direction search
+     - ``direction_search``
+     - Eight line sums per 8x8 luma block, best direction, variance class and
+       the per-block store
+   * - Filter lanes
+     - ``filter_lane`` (L instances)
+     - Tap selection by direction, constrain with damping, weighted sum, clamp
+       and squared error against the source pixel
+   * - Error accumulation
+     - ``error_accum``, ``sram_256x64``
+     - Per-block luma sums, pass totals and error memory writes
+   * - Candidate scheduler
+     - ``candidate_sched``
+     - Phase control, shadow configuration, grid pruning, refinement, best-pair
+       selection and status
+   * - Register file
+     - ``axil_regfile``
+     - AXI4-Lite slave on ``reg_clk`` with the pending configuration and status
+   * - Result stream
+     - ``result_stream``
+     - Reads the error memory and the totals out onto the 64-bit stream
+   * - Clock gates
+     - ``clock_gate``
+     - ICG cell wrapper, test enable on ``scan_en``
+
+The window buffers hold two sets, each with the deblocked pixels of one
+superblock (with its 2-pixel border) and its source pixels. One set is loaded
+from the streams while the scheduler works on the other. A set is full when both
+of its parts are complete and their sequence numbers agree.
+
+The window reader sweeps a plane in vertical strips L pixels wide, top to
+bottom, one memory row a cycle. Each strip reads 4 extra rows to fill the
+window, so a luma strip takes 68 cycles and a chroma strip 36. After the fill,
+each cycle gives the lanes a window of 5 rows by L + 4 columns with the
+availability of every row and column.
+
+The direction search receives one 8-pixel block row a cycle and stores the best
+direction (3 bits) and variance class (4 bits) of all 64 luma blocks. It also
+sums the variance classes of the scored, non-skipped blocks into the variance
+statistic. These results are computed once per superblock and used by every
+candidate.
+
+Each filter lane filters one pixel a cycle in ``LANE_STAGES`` (8) stages: tap
+selection, difference and magnitude, shift and constrain, weighting and adder
+tree, rounding and clamp, source difference, square, and lane sum. The clamp
+range is computed beside the sum.
+
+The error accumulator delays the window tag and lane mask by the lane depth,
+adds the lane errors into per-block sums and pass totals, and writes the luma
+grid block errors into the error memory of the current superblock. The two error
+memories alternate by superblock, so the result stream reads one while the
+other is written.
+
+The scheduler runs the four phases of the next section on a full set, chooses
+the grid row and list length, keeps the best pairs and picks each refinement
+neighbour. The best-error compare and select takes one cycle. From the
+registered final error of one refinement pass to the first window read of the
+next takes at most six cycles. Assertions in ``candidate_sched`` check both
+latencies in every simulation.
+
+The register file holds the pending configuration, which the scheduler copies
+into its shadow registers at a frame start. The result stream sends the header,
+summaries, block errors and final beat of each superblock in the order that the
+interface specification gives.
+
+
+Superblock schedule
+-------------------
+
+A superblock passes through four phases on one buffer set while the next
+superblock loads into the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Phase
+     - Work
+     - Cycles
+   * - D
+     - Direction search over the 64 luma blocks, one block row a cycle
+     - 64 x 8 plus the pipeline, about 530
+   * - G
+     - Luma grid, up to 8 candidates back to back
+     - 8 x ceil(64/L) x 68
+   * - C
+     - Chroma grid, up to 4 candidates, each on Cb and then Cr
+     - 4 x 2 x ceil(32/L) x 36
+   * - R
+     - Up to 4 refinement passes, one luma candidate each
+     - 4 x (ceil(64/L) x 68 + drain + 6)
+
+Refinement passes cannot overlap, because each pass needs the total of the
+previous one. The drain, from the last window read of a pass to its registered
+total, is about 12 cycles (memory read, window register, the 8 lane stages and
+two accumulation stages). The worst case, with full lists and four refinement
+passes, gives these counts.
+
+==========  =====  =====  =====  =====  ======
+L           D      G      C      R      Total
+==========  =====  =====  =====  =====  ======
+4           530    8,704  2,304  4,424  15,962
+5           530    7,072  2,016  3,608  13,226
+6           530    5,984  1,728  3,064  11,306
+7           530    5,440  1,440  2,792  10,202
+8           530    4,352  1,152  2,248   8,282
+==========  =====  =====  =====  =====  ======
+
+A 3840x2160 frame holds 60 x 34 = 2,040 superblocks (the bottom row is 48 lines
+high). At 30 frames/s on one pipe at 1.1 GHz each superblock may take
+1.1e9 / (30 x 2,040) = 17,973 cycles. Every value of L fits, with 11% margin at
+L = 4 and 37% at L = 6. The ends of phases D, G and C add a few tens of cycles,
+which the margin covers. Loading a superblock takes 625 deblocked and 513 source
+beats, and a result at most 274 beats, so loading and draining stay hidden
+behind the phases when the streams run at full rate.
+
+The sustained workload run of the testbench prints ``FIGURE sb_cycles N``, the
+largest interval between the last result beats of consecutive worst-case
+superblocks. The sign-off goal on it is 17,900 cycles.
+
+
+Function
+--------
+
+This section is bit exact, and the reference model implements exactly it. It
+follows the AV1 Bitstream and Decoding Process Specification, section 7.15, for
+10-bit samples (coeff_shift = 2, pixel values 0 to 1023).
+
+Scored blocks and skip
+~~~~~~~~~~~~~~~~~~~~~~
+
+Luma block (bx, by), with bx and by from 0 to 7, is scored when
+8 x bx < valid_width and 8 x by < valid_height. A scored block whose skip bit is
+set is skipped. It is filtered from its real neighbours like any other block,
+but its error is reported as 0, and it counts in no total and not in the
+variance statistic. The chroma 4x4 block (bx, by), which covers chroma pixels
+4bx to 4bx + 3 and 4by to 4by + 3, is scored and skipped exactly as luma block
+(bx, by).
+
+Tap availability
+~~~~~~~~~~~~~~~~
+
+A tap at plane position (x, y) is unavailable when it lies beyond a frame edge
+whose flag is set, as follows::
+
+   (edge_left and x < 0) or (edge_right and x >= W) or
+   (edge_top and y < 0) or (edge_bottom and y >= H)
+
+W and H are valid_width and valid_height for luma and half of them for chroma.
+Positions run from -2 to 65 in luma and from -2 to 33 in chroma. Every other tap
+is available, so the border pixels of an interior superblock are real pixels.
+An unavailable tap adds nothing to the sum and is left out of the clamp range.
+
+Direction search
+~~~~~~~~~~~~~~~~
+
+The search runs on every luma block, and its results are used for the scored
+ones. For the 8x8 block with rows i and columns j (0 to 7), integer division
+throughout::
+
+   x = (pix >> 2) - 128
+   partial[0][i + j]         += x
+   partial[1][i + j/2]       += x
+   partial[2][i]             += x
+   partial[3][3 + i - j/2]   += x
+   partial[4][7 + i - j]     += x
+   partial[5][3 - i/2 + j]   += x
+   partial[6][j]             += x
+   partial[7][i/2 + j]       += x
+
+   Div_Table = {0, 840, 420, 280, 210, 168, 140, 120, 105}
+   cost[2] = 105 * sum over i of partial[2][i]^2          (cost[6] likewise)
+   cost[0] = sum over i = 0..6 of (partial[0][i]^2 + partial[0][14-i]^2) * Div_Table[i+1]
+             + partial[0][7]^2 * 105                      (cost[4] likewise)
+   cost[d] = 105 * sum over j = 0..4 of partial[d][3+j]^2
+             + sum over j = 0..2 of (partial[d][j]^2 + partial[d][10-j]^2) * Div_Table[2j+2]
+                                                          (d = 1, 3, 5, 7)
+   best_dir = the first d (0..7) whose cost is strictly larger than best_cost,
+              starting from best_cost = 0, so an all-zero block gives 0
+   var = (best_cost - cost[(best_dir + 4) & 7]) >> 10
+
+Costs need 37 bits unsigned, and var fits in 27 bits. Each block stores its
+variance class, which is 0 when var is 0 and otherwise
+1 + min(floor_log2(var >> 6), 12), with floor_log2(0) taken as 0 (so var from
+1 to 127 gives class 1). The variance statistic of a superblock (10 bits) is
+the sum of the classes of its scored, non-skipped luma blocks.
+
+Filter
+~~~~~~
+
+A pixel is filtered with the direction d of its block (a chroma pixel uses the
+co-located luma block (bx, by) of its 4x4 block), the pair (pri 0 to 15, sec
+index 0 to 3) and the damping register D (3 to 6)::
+
+   pri_str = pri << 2
+   sec_str = {0, 1, 2, 4}[sec] << 2
+   dir = (pri_str == 0) ? 0 : d                     (from the unadjusted strength)
+   luma only: pri_str = (class == 0) ? 0 : (pri_str * (4 + class - 1) + 8) >> 4
+   damping = D + 2 for luma, D + 1 for chroma
+   pri_taps = ((pri_str >> 2) & 1) ? {3, 3} : {4, 2}
+   sec_taps = {2, 1}
+
+   Directions[d][k] = (dy, dx)
+     d = 0: (-1, 1) (-2, 2)      d = 4: (1, 1) (2, 2)
+     d = 1: ( 0, 1) (-1, 2)      d = 5: (1, 0) (2, 1)
+     d = 2: ( 0, 1) ( 0, 2)      d = 6: (1, 0) (2, 0)
+     d = 3: ( 0, 1) ( 1, 2)      d = 7: (1, 0) (2, -1)
+
+   constrain(diff, t, damp) = 0 when t == 0, otherwise
+     sign(diff) * min(|diff|, max(0, t - (|diff| >> max(0, damp - floor_log2(t)))))
+
+   sum = 0, mx = x, mn = x
+   for k in 0, 1 and s in -1, +1
+     p = pixel at s * Directions[dir][k]
+     if p is available
+       sum += pri_taps[k] * constrain(p - x, pri_str, damping)
+       mx = max(mx, p), mn = min(mn, p)
+     for off in -2, +2
+       q = pixel at s * Directions[(dir + off) & 7][k]
+       if q is available
+         sum += sec_taps[k] * constrain(q - x, sec_str, damping)
+         mx = max(mx, q), mn = min(mn, q)
+
+   y = clamp(x + ((8 + sum - (sum < 0)) >> 4), mn, mx)      (arithmetic shift)
+   err = (y - src)^2                                          (20 bits)
+
+The clamp range starts at the centre pixel and takes in every available tap.
+A block error is the sum of err over the block (up to 26 bits for luma), and
+totals are 32 bits.
+
+Candidate selection
+~~~~~~~~~~~~~~~~~~~
+
+The band of a superblock follows from its quantizer index q. It is 0 when
+q < qthr0, else 1 when q < qthr1, else 2 when q < qthr2, and 3 otherwise. The
+luma list is the band's first NL pairs, where NL is the band's luma count. When
+the variance statistic is below the variance threshold, NL is the smaller of
+the short count and the luma count. The chroma list is the band's first NC
+pairs, where NC is its chroma count. Each chroma candidate is scored on Cb and
+on Cr, and its total is the sum of both planes.
+
+A luma total is the sum of the block errors of the scored, non-skipped blocks.
+The best luma pair has the lowest total, and the best chroma pair the lowest
+chroma total. A tie goes to the lower index.
+
+Refinement runs up to refine_passes passes (0 to 4). Each pass looks at the
+neighbours of the current best luma pair in this order: (pri - 1, sec) when
+pri > 0, (pri + 1, sec) when pri < 15, (pri, sec - 1) when sec > 0, and
+(pri, sec + 1) when sec < 3. A neighbour equal to a pair already scored in this
+superblock (grid or earlier refinement) is skipped. The first remaining
+neighbour is scored for its superblock total only, and it becomes the best pair
+when its total is strictly lower. Refinement ends early when no neighbour
+remains. NR is the number of passes scored.
+
+Register values reach the core already clamped (luma and short counts 1 to 8,
+chroma count 1 to 4, refinement passes 0 to 4, damping 3 to 6), and the core
+relies on it.
+
+
+Memories
+--------
+
+Both pixel streams carry twelve 10-bit pixels per 128-bit word. Beat w of a
+superblock part, counting pixel beats only, is stored as word w of its buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 46 24
+
+   * - Buffer
+     - Macros per set
+     - Layout
+     - Words used
+   * - Deblocked
+     - 3 (banks 0 to 2)
+     - Luma 68 rows of 6 words, then Cb and Cr 36 rows of 3 words each. Word w
+       is in bank w mod 3 at address floor(w / 3).
+     - 624 of 768
+   * - Source
+     - 2 (banks 0 and 1)
+     - Luma, Cb and Cr in raster order without row padding. Word w is in bank
+       w mod 2 at address floor(w / 2).
+     - 512 of 512
+
+Two sets make the ten 256x128 macros. A window row needs the L + 4 pixels from
+x0 - 2 to x0 + L + 1, at most 12, and any 12 consecutive pixels of a row lie in
+two consecutive words. Consecutive words are in different banks, so one window
+row is read every cycle without a conflict. The same holds for the L source
+pixels of a row. In the last strip of a plane the second word can belong to the
+next row, but only lanes outside the plane use it, and they are masked.
+
+Each 256x64 error memory holds the 32-bit block errors of 8 luma grid
+candidates x 64 blocks. Candidate k, block (bx, by) is at address
+32k + 4bx + floor(by / 2), in the low half for even by and the high half for odd
+by. A word thus holds two vertically adjacent blocks, and a finished block
+column is written without a read-modify-write. Per-block sums stay in registers
+for the two block columns that a strip can cover. The memories alternate by
+superblock.
+
+The memory views are typical-only (0.7 V, 25 C). Every figure that rests on
+them, including the memory path budgets below, is an estimate.
+
+
+Clocks
+------
+
+``clk`` is the core clock (909 ps). ``reg_clk`` (1818 ps) is divided outside the
+block from the same source, and its rising edges coincide with every other
+rising edge of ``clk``. There is no asynchronous clock. Both clocks are created
+on their ports and timed together. Only the register file runs on ``reg_clk``.
+
+The SoC must deliver the coincident rising edges of the two clock ports within
+20 ps of each other. This arrival difference is added to the uncertainty
+between the clocks, which gives 50 ps for setup and 28 ps for hold, against
+30 ps and 8 ps within each clock.
+
+Signals cross between the clocks without synchronizers and are timed as
+single-cycle paths of ``clk``. The core reads the pending configuration,
+commit and enable directly. The core holds its copy acknowledgement high for
+exactly two ``clk`` cycles, so exactly one ``reg_clk`` edge sees it. The error
+clear pulses of the register file last one ``reg_clk`` cycle and are seen by two
+``clk`` edges, which is harmless. Status goes back to the register file directly.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register file. Both are active
+low and synchronous, because the ASAP7 scan flops have no asynchronous reset.
+Each is registered at its pin in its own clock domain before it fans out. The
+port ready and valid registers use the pin and clear at the first edge that
+samples it low. All other logic clears from the registered reset one edge
+later. Every clock gate is held open while the registered core reset is low, so
+that the gated registers see the reset.
+
+``rst_n`` must stay low for at least 4 ``clk`` edges. The first edge that
+samples it low clears the port registers, and the registered reset goes low at
+the same edge. The clock gates open while ``clk`` is low after that edge,
+because their enables include the registered reset, and the second edge clears
+every other register, gated or not. The other two edges are margin.
+``reg_rst_n`` must stay low for at least 3 ``reg_clk`` edges. The first clears
+the AXI4-Lite port registers, the second the register file, and the third is
+margin. The register file has no clock gate.
+
+A core reset alone clears the core and returns its shadow configuration to
+reset values, and software must commit the configuration again. A register
+reset alone clears the register file, and the core finishes its current
+superblock and starts no other. The interface specification, section Resets,
+states what each reset alone does at the ports and registers.
+
+
+Modes, scan and clock gating
+----------------------------
+
+==========  ===============================  ===============
+Mode        Clocks                           Held
+==========  ===============================  ===============
+func        clk 909 ps, reg_clk 1818 ps      scan_en = 0
+shift       clk and reg_clk 10 ns (100 MHz)  scan_en = 1
+==========  ===============================  ===============
+
+Full scan is inserted after synthesis by the project's own scripts. The flops
+are swapped for scan flops after the floorplan, and eight chains are stitched
+by location after the first global placement. Chains 0 to 6 hold core flops.
+Chain 7 holds the register-clock flops first and is topped up with core flops
+behind a lockup latch, which keeps the shift hold-safe across the two clock
+trees. In RTL the scan inputs are unconnected and the scan outputs are tied to
+0.
+
+Four clock gates (``u_gate_dir``, ``u_gate_window``, ``u_gate_lanes`` and
+``u_gate_accum``) stop the clocks of the direction search, the window reader,
+the lanes and the accumulator when the scheduler has no work for them. Their
+test enable is ``scan_en``, so every gate is open during shift, and they are
+held open in reset as stated above.
+
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle whose upper-right corner, 40% of the width by
+45% of the height, is left to the loop-restoration search block. The notch
+holds no rows, cells, pins or wires on any layer. The core is the remaining
+L shape, of area 0.82 x W x H.
+
+The size follows from the starting utilization of 54%. The cell area is that of
+the scan netlist at the floorplan, before any repair, and the macros count with
+their full outlines. With W = 1.6 H::
+
+   A = (cell area + macro area) / 0.54
+   H = sqrt(A / (0.82 x 1.6)),   W = 1.6 H
+   notch from x = 0.6 W and y = 0.55 H
+
+The first estimate is 7,000 um2 of cells and 15,450 um2 of macros (ten of
+16.72 x 84 um and two of 16.72 x 42 um). This gives A = 41,570 um2, a core of
+about 285 x 178 um and the notch from x = 171 um and y = 98 um. These numbers
+are the estimate. The floorplan script solves the same equation with the core
+margin and the row and site grid, the final outline is fixed at RTL freeze, and
+the flow's run records state it.
+
+A two-high memory column is 2 x 84 = 168 um, plus a halo above and below, so
+the estimate leaves about 10 um. The floorplan script checks the core height
+against the column and fails below it, and the plan is then redrawn.
+
+::
+
+   y=178 +------------------------------------+
+         | C1 |  C2  C3 |  C4  C5 | window,   |        notch
+         |    |         |         | lanes,    |
+   y=98  |    |         |         | direction +-------------------------+
+         |    |         |         | search    | accumulator, scheduler, |
+         |    |         |         |           | registers, result,      |
+         |    |         |         |           | error memories          |
+   y=0   +------------------------------------+-------------------------+ x=285
+         x=0                                x=171
+
+The pixel memories stand unrotated in five two-high columns in the left arm.
+C1 is at the left edge, and C2 with C3 and C4 with C5 stand back to back. The
+pins of C1 and C2, and of C3 and C4, face each other across a channel, and C5
+faces the lanes. Bank k of set A and bank k of set B share a column and abut,
+because their pins are on the side. The set select thus sits at the pins, and
+only one word per bank crosses the columns, on M5 to M7 over the macros. The
+five columns take 84 um of the 171-um arm. The window, lanes and direction
+search fill the rest of the left arm, beside C5, so that the wide bundle from
+the window registers to the lanes stays out of the inside corner. Only block
+sums, totals and candidate control pass to the bottom arm. The error memories
+stand next to the result pins.
+
+==========================  ===========================================  ====
+Edge                        Ports                                        Pins
+==========================  ===========================================  ====
+Left, upper half            Deblocked stream                             131
+Left, lower half            Source stream                                131
+Bottom, right part          Result stream (68) and AXI4-Lite (112)       180
+Bottom, under the lanes     ``clk``, ``reg_clk``, ``rst_n``,             4
+                            ``reg_rst_n``
+Right, lower part           ``scan_en``, ``scan_in``, ``scan_out``       17
+==========================  ===========================================  ====
+
+The top edge and the notch edges carry no pins. The densest edge is the bottom
+right part, with 180 pins on about 114 um.
+
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The rails on M1 and
+M2 are strapped on M5 and M6 and reach a mesh on M7, M8 and M9. The memories'
+M4 supply pins are joined by M5 straps over each macro.
+
+IR analysis feeds each rail at the points where the SoC's bump grid lands on
+the M9 straps, one feed per rail every 50 um in each direction. Each 256x128
+memory draws 3.0 mW and each 256x64 memory 1.8 mW at 1.1 GHz, which is
+2.1 W/mm2 over the pixel memories and 2.6 W/mm2 over the error memories. A
+back-to-back column pair (33 x 168 um) draws 12 mW before any logic, and at
+that feed pitch the drop scales to about 3.6%, against a limit of 3% of the
+supply on each rail (estimate, not a run). The M8 and M9 straps over the
+columns are therefore widened or added first, and the M5 to M7 connections
+into each macro's supply pins are strengthened. Power is estimated by region
+before freeze.
+
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers, and the setup
+uncertainty is 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - External delay
+     - Budget inside the block
+   * - Deblocked stream inputs to the first register, and ``dbk_ready``
+     - 320 ps
+     - 909 - 320 - 30 = 559 ps
+   * - Source stream inputs, ``rst_n``, ``scan_en`` and ``scan_in`` to the
+       first register, and ``src_ready``
+     - 450 ps
+     - 909 - 450 - 30 = 429 ps
+   * - Result stream outputs from their registers, and ``res_ready``
+     - 410 ps
+     - 909 - 410 - 30 = 469 ps
+   * - AXI4-Lite inputs and outputs, ``reg_rst_n``
+     - 900 ps
+     - 1818 - 900 - 30 = 888 ps
+   * - Crossings between ``reg_clk`` and ``clk``
+     -
+     - 909 - 50 = 859 ps, hold 28 ps
+
+Every ready and valid output comes from a register, and no input reaches an
+output without one. The budgets leave no room for such a path (450 + 450 ps on
+the source stream, 900 + 900 ps on AXI4-Lite).
+
+The memory model's typical-only values are a clock-to-output delay of 218 ps
+and a setup and hold of 50 ps on every input. The constraints add a 10% derate
+to the memory delays, which makes the read 240 ps late. A read therefore leaves
+909 - 30 - 240 = 639 ps for the wire across the columns, the set and bank
+selection and the setup of the window register. A write or read request leaves
+909 - 30 - 50 = 829 ps from the launching register to the memory pin. The
+50-ps hold plus the 8-ps uncertainty need hold buffers on most of the 1,528
+memory input pins, which the instance count allows for. These budgets are
+estimates.
+
+The throughput budget is 17,973 cycles per superblock, and the section
+Superblock schedule derives the cycle counts against it.
+
+
+Measured by the project
+-----------------------
+
+The sign-off command measures timing, power, IR drop and the layout checks. The
+project's own short scripts measure the rest, each failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Target
+   * - Utilization on the L-shaped core
+     - 54% at the floorplan
+   * - SLVT share
+     - At most 32% of cells
+   * - Clock skew and insertion delay
+     - Reported per clock, corner and mode
+   * - Clock-pin slew
+     - The SDC's clock-path limit at every pin of each clock tree (buffers,
+       gates and clock pins), at every corner and mode. The tree is built to
+       meet it at the slow corner.
+   * - Notch and pin sides
+     - Nothing in the notch, and every pin on its edge from section Floorplan
+   * - Scan
+     - A shift simulation passes a pattern through every chain
+   * - Reset
+     - A four-state simulation shows no unknown control output after reset
+   * - Kit update
+     - Zero banned instances, and the changed-instance share reported against
+       the frozen run
+
+A check in CI also holds the placed design and the flow's settings to the
+floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
+
+
+Kit update
+----------
+
+After the design closes, a kit release bans every smallest-drive (xp33) cell in
+all three threshold voltages and raises the unit wire capacitance of M1 to M7
+by 10%. It is applied by script to the cell list, the layer RC and the
+extraction rules, and is taken as an ECO on the frozen database without an RTL
+change. The outline, macros and pins do not move, and the ECO is signed off at
+the same limits. The base design keeps setup margin and placement room near the
+long window-to-lane nets, where the added capacitance falls hardest.
