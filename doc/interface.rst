@@ -1,0 +1,436 @@
+CDEF Strength Search Engine Interface
+=====================================
+
+``cdef_search`` receives the deblocked and source pixels of each 64x64
+superblock on two 128-bit streams and returns its errors on a 64-bit result
+stream. Software configures it over AXI4-Lite on the register clock. The errors
+and totals are computed as the CDEF Strength Search Engine Specification,
+section Function, states, and the port timing is in its section Budgets.
+
+
+Ports
+-----
+
+==================  ====  =====  =========  ==============================================
+Port                Dir   Width  Clock      Description
+==================  ====  =====  =========  ==============================================
+``clk``             in    1                 Core clock, 909 ps
+``reg_clk``         in    1                 Register clock, 1818 ps, edges aligned with
+                                            every other ``clk`` edge
+``rst_n``           in    1      clk        Core reset, active low, synchronous
+``reg_rst_n``       in    1      reg_clk    Register reset, active low, synchronous
+``dbk_valid``       in    1      clk        Deblocked beat valid
+``dbk_ready``       out   1      clk        Deblocked beat ready
+``dbk_data``        in    128    clk        Deblocked beat
+``dbk_last``        in    1      clk        Last beat of a deblocked superblock
+``src_valid``       in    1      clk        Source beat valid
+``src_ready``       out   1      clk        Source beat ready
+``src_data``        in    128    clk        Source beat
+``src_last``        in    1      clk        Last beat of a source superblock
+``res_valid``       out   1      clk        Result beat valid
+``res_ready``       in    1      clk        Result beat ready
+``res_data``        out   64     clk        Result beat
+``res_first``       out   1      clk        First beat (header) of a result
+``res_last``        out   1      clk        Last beat of a result
+``axil_awvalid``    in    1      reg_clk    Write address valid
+``axil_awready``    out   1      reg_clk    Write address ready
+``axil_awaddr``     in    12     reg_clk    Write address
+``axil_awprot``     in    3      reg_clk    Ignored
+``axil_wvalid``     in    1      reg_clk    Write data valid
+``axil_wready``     out   1      reg_clk    Write data ready
+``axil_wdata``      in    32     reg_clk    Write data
+``axil_wstrb``      in    4      reg_clk    Write byte strobes
+``axil_bvalid``     out   1      reg_clk    Write response valid
+``axil_bready``     in    1      reg_clk    Write response ready
+``axil_bresp``      out   2      reg_clk    OKAY (0) or SLVERR (2)
+``axil_arvalid``    in    1      reg_clk    Read address valid
+``axil_arready``    out   1      reg_clk    Read address ready
+``axil_araddr``     in    12     reg_clk    Read address
+``axil_arprot``     in    3      reg_clk    Ignored
+``axil_rvalid``     out   1      reg_clk    Read data valid
+``axil_rready``     in    1      reg_clk    Read data ready
+``axil_rdata``      out   32     reg_clk    Read data
+``axil_rresp``      out   2      reg_clk    Always OKAY (0)
+``scan_en``         in    1                 Scan shift enable, also the clock gates'
+                                            test enable, 0 in functional mode
+``scan_in``         in    8                 Scan chain inputs
+``scan_out``        out   8                 Scan chain outputs, 0 until the chains are
+                                            stitched
+==================  ====  =====  =========  ==============================================
+
+Every output is driven straight from a register, and no input has a
+combinational path to any output.
+
+A beat or AXI4-Lite transfer takes place at a rising edge of its clock at which
+valid and ready are both high. The engine's ready outputs may rise and fall at
+any edge, and it does not need a sender to hold valid. Once the engine raises
+``res_valid``, it holds the beat until the transfer, unless a core reset
+intervenes. A pixel stream whose part of the set being loaded is complete holds
+its ready low until the set is paired and the next set is free.
+
+
+Pixel streams
+-------------
+
+Every beat of both pixel streams is 128 bits. Bit 127 is 1 in a descriptor beat
+and 0 in a pixel beat. A pixel beat holds twelve 10-bit pixels in bits 119:0,
+pixel n in bits 10n + 9 to 10n. Bits 126:120 of a pixel beat are sent as 0 and
+ignored.
+
+A deblocked superblock is one descriptor beat and 624 pixel beats, with
+``dbk_last`` on the last pixel beat only. A source superblock is one descriptor
+beat and 512 pixel beats, with ``src_last`` on the last pixel beat only.
+
+Deblocked descriptor
+~~~~~~~~~~~~~~~~~~~~
+
+=========  ===================  ===================================================
+Bits       Field                Values
+=========  ===================  ===================================================
+63:0       Skip mask            Bit 8 x by + bx for the 8x8 luma block (bx, by)
+70:64      Valid width          Luma pixels, 8 to 64, a multiple of 8
+71         Reserved             0
+78:72      Valid height         Luma pixels, 8 to 64, a multiple of 8
+79         Reserved             0
+80         Left frame edge      1 when the superblock touches the left frame edge
+81         Right frame edge     1 when it touches the right frame edge
+82         Top frame edge       1 when it touches the top frame edge
+83         Bottom frame edge    1 when it touches the bottom frame edge
+84         Frame start          1 on the first superblock of a frame
+87:85      Reserved             0
+95:88      Quantizer index      0 to 255
+111:96     Sequence number      Same on both streams for one superblock, and
+                                increasing from one superblock to the next,
+                                modulo 2^16
+119:112    Superblock column
+126:120    Superblock row
+127        Descriptor marker    1
+=========  ===================  ===================================================
+
+Reserved bits are ignored. The last superblock row of a 2160-line frame has a
+valid height of 48.
+
+Source descriptor
+~~~~~~~~~~~~~~~~~
+
+=========  ===================  ===================================================
+Bits       Field                Values
+=========  ===================  ===================================================
+95:0       Reserved             0, ignored
+111:96     Sequence number      Equal to that of the matching deblocked superblock
+119:112    Superblock column    Ignored
+126:120    Superblock row       Ignored
+127        Descriptor marker    1
+=========  ===================  ===================================================
+
+Deblocked beat order
+~~~~~~~~~~~~~~~~~~~~
+
+The deblocked superblock carries each plane with a 2-pixel border, row by row
+from the top. Row r of a plane is y = r - 2, and pixel p of a row is x = p - 2.
+Beat j of a row holds row pixels 12j to 12j + 11. Pixel beats are numbered w
+from 0, after the descriptor.
+
+=======  =========================  =============  ==============  ================
+Plane    Rows                       Beats per row  Pixels per row  Beat w
+=======  =========================  =============  ==============  ================
+Luma     68 (y = -2 to 65)          6              72              6r + j
+Cb       36 (y = -2 to 33)          3              36              408 + 3r + j
+Cr       36 (y = -2 to 33)          3              36              516 + 3r + j
+=======  =========================  =============  ==============  ================
+
+Luma pixels 68 to 71 of a row are padding and are ignored. Pixels at
+unavailable positions (beyond a frame edge whose flag is set) are ignored too.
+
+Source beat order
+~~~~~~~~~~~~~~~~~
+
+The source superblock carries the pixels without border or row padding, luma
+first. Beat w holds pixels 12w to 12w + 11 of this sequence.
+
+=======  =========  ======================
+Plane    Size       Pixel index
+=======  =========  ======================
+Luma     64 x 64    64y + x
+Cb       32 x 32    4096 + 32y + x
+Cr       32 x 32    5120 + 32y + x
+=======  =========  ======================
+
+
+Result stream
+-------------
+
+Each scored superblock gives one result. Results leave in the order in which
+the superblocks are scored, and never interleave. A superblock dropped while
+the engine waits for a commit gives no result.
+
+=====================================================  ============  ====
+Beats, in order                                        Count         Kind
+=====================================================  ============  ====
+Header, with ``res_first``                             1             0
+Per luma grid candidate k < NL, its summary beat and   33 x NL       1
+then its 32 block-error beats
+Chroma summaries, k < NC                               NC            2
+Refinement summaries, k < NR                           NR            3
+Final beat, with ``res_last``                          1             4
+=====================================================  ============  ====
+
+A result is 2 + 33 NL + NC + NR beats, from 36 to 274. Bits not listed below
+are 0.
+
+Header (kind 0)
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+15:0       Sequence number
+23:16      Superblock column
+30:24      Superblock row
+35:32      NL, the number of luma grid candidates (1 to 8)
+38:36      NC, the number of chroma candidates (1 to 4)
+41:39      NR, the number of refinement passes scored (0 to 4)
+43:42      Band
+44         1 when the variance statistic is below the variance threshold
+57:48      Variance statistic
+63:60      Kind, 0
+=========  ==================================================================
+
+Summary (kind 1 luma grid, 2 chroma, 3 refinement)
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+31:0       Total (for chroma, the sum over Cb and Cr)
+35:32      Primary strength pri of the candidate
+37:36      Secondary strength index sec of the candidate
+42:40      Index within its kind
+63:60      Kind
+=========  ==================================================================
+
+Block-error beat j (0 to 31) after luma summary k carries two blocks, with
+bx = floor(j / 4) and by = 2 x (j mod 4). Skipped and unscored blocks read 0.
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+31:0       Error of block (bx, by)
+63:32      Error of block (bx, by + 1)
+=========  ==================================================================
+
+Final (kind 4)
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+3:0        pri of the best luma pair
+5:4        sec of the best luma pair
+11:8       pri of the best chroma pair
+13:12      sec of the best chroma pair
+16         1 when the best luma pair came from refinement
+19:17      Index of the best luma pair within its kind
+22:20      Index of the best chroma pair
+63:60      Kind, 4
+=========  ==================================================================
+
+
+Registers
+---------
+
+The registers have 32-bit data and a 12-bit byte address, with bits 1:0 of the
+address ignored. RWP marks the pending set, which the core copies at a frame
+start. Values written to a clamped field are stored clamped to its range, and
+reads return the stored value.
+
+=================  ============  =======  ===========================================  ======  ==========
+Address            Register      Bits     Field                                        Access  Reset
+=================  ============  =======  ===========================================  ======  ==========
+0x000              ID            31:0     Identifier                                   RO      0x43444546
+0x004              CTRL          0        enable                                       RW      0
+\                                1        commit, set by writing 1, cleared by the     W1S     0
+                                          core's copy
+0x008              STATUS        0        busy, the core is working on a superblock    RO      0
+\                                1        wait_commit, set by a core reset and         RO      1
+                                          cleared by the next copy
+\                                2        commit, as CTRL[1]                           RO      0
+0x00C              ERROR         0        Deblocked beat count error                   W1C     0
+\                                1        Source beat count error                      W1C     0
+\                                2        Realignment drop                             W1C     0
+0x010              COUNT         15:0     Superblocks scored, wraps                    RO      0
+\                                31:16    Superblocks dropped while waiting for a      RO      0
+                                          commit, wraps
+0x020              DAMPING       2:0      Damping D, clamped to 3 to 6                 RWP     3
+0x024              REFINE        2:0      Refinement passes, clamped to 0 to 4         RWP     0
+0x028              QBAND         7:0      qthr0                                        RWP     0
+\                                15:8     qthr1                                        RWP     0
+\                                23:16    qthr2                                        RWP     0
+0x02C              PRUNE         9:0      Variance threshold                           RWP     0
+\                                19:16    Short count, clamped to 1 to 8               RWP     1
+0x100 + 0x10 b     LUMA_LO(b)    5:0      Luma pair 0 of band b                        RWP     0
+\                                13:8     Luma pair 1                                  RWP     0
+\                                21:16    Luma pair 2                                  RWP     0
+\                                29:24    Luma pair 3                                  RWP     0
+0x104 + 0x10 b     LUMA_HI(b)    5:0      Luma pair 4, and pairs 5 to 7 at 13:8,       RWP     0
+                                          21:16 and 29:24
+0x108 + 0x10 b     CHROMA(b)     5:0      Chroma pair 0, and pairs 1 to 3 at 13:8,     RWP     0
+                                          21:16 and 29:24
+0x10C + 0x10 b     COUNTS(b)     3:0      Luma count, clamped to 1 to 8                RWP     1
+\                                10:8     Chroma count, clamped to 1 to 4              RWP     1
+=================  ============  =======  ===========================================  ======  ==========
+
+A strength pair holds pri in bits 3:0 and the secondary index sec in bits 5:4.
+The band b runs from 0 to 3. STATUS[1:0], ERROR and COUNT show core state,
+which a core reset returns to the values above and a register reset leaves
+unchanged. Every other register takes its reset value on a register reset.
+
+These rules apply to every access:
+
+- A write takes effect at the edge at which its response becomes valid, once
+  both its address and its data have been accepted, in either order or
+  together. A read returns the register value at the edge that accepts its
+  address.
+- At most one write and one read are in progress at a time.
+- Each byte whose strobe bit is set is written, and the others keep their
+  value. Clamping applies to the field after the merge.
+- A write to an RWP register while commit is 1 is answered SLVERR and changes
+  nothing. Every other write is answered OKAY, and reads are always OKAY.
+- Writes to read-only registers and reserved bits are ignored, and reserved
+  bits read 0.
+- An unmapped address reads 0 and ignores writes, with OKAY.
+- Writing 1 to an ERROR bit clears it, and a read that starts after the
+  response of that write shows it cleared, unless the error has recurred.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Software changes the configuration by waiting until commit reads 0, writing the
+pending set and then writing 1 to CTRL.commit. The core copies the whole
+pending set into its shadow registers when it starts a superblock whose
+descriptor has the frame-start flag while commit is 1, and commit then clears.
+A register write never changes a superblock in progress, and every superblock
+is scored with exactly one whole set.
+
+The core samples enable and commit at the ``clk`` edge at which it takes a
+full buffer set. A commit that is set at that edge or later waits for the next
+superblock with the frame-start flag. This start edge is not visible at the ports, so a testbench
+that commits close to it tells from the results which set the superblock used.
+
+With enable at 0 the core starts no superblock. The current one finishes, and
+the streams stall once both buffer sets are full.
+
+After a core reset the shadow set holds its reset values and wait_commit is 1.
+With enable at 1, every superblock that arrives is consumed without a result
+and counted in COUNT[31:16], until one with the frame-start flag arrives while
+commit is 1. That superblock is copied and scored, and wait_commit clears.
+Software must therefore commit again after a core reset.
+
+
+Resets
+------
+
+Each reset must be held low for at least its minimum length, which the
+specification states in section Resets. The ready and valid outputs of a domain
+clear at the first edge that samples its reset low and stay low until the first
+edge that samples it high. They may rise at that edge, so the first transfer
+can take place at the next one. A beat or AXI4-Lite request whose handshake
+falls on the edge that first samples a reset low is not accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 32 24
+
+   * - Reset
+     - Outputs held low
+     - Cleared
+     - Kept
+   * - ``rst_n`` alone
+     - ``dbk_ready``, ``src_ready``, ``res_valid``
+     - Both buffer sets, the superblock in progress and its result, the
+       shadow set (to reset values), busy, ERROR and COUNT. wait_commit is
+       set.
+     - The register file, with enable, commit and the pending set
+   * - ``reg_rst_n`` alone
+     - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``,
+       ``axil_rvalid``
+     - enable, commit and the pending set (to reset values), and any AXI4-Lite
+       transfer in progress, which gets no response
+     - The core, with its shadow set, status and buffers. It finishes its
+       current superblock and its result, and starts no other.
+
+After both resets the engine is as at power-up. Enable is 0, wait_commit is 1,
+and software must write the configuration, commit it and set enable.
+
+After a core reset each pixel stream drops pixel beats until the next
+descriptor beat, without an error. A stream at a superblock boundary loses
+nothing. A result cut by a core reset is not completed. The next result starts
+with ``res_first``, and the receiver discards an unfinished result when
+``res_first`` arrives.
+
+
+Stream errors and pairing
+-------------------------
+
+A deblocked superblock that is not exactly one descriptor and 624 pixel beats,
+with ``dbk_last`` on the last pixel beat alone, is a beat count error and sets
+ERROR[0]. The same holds for a source superblock of one descriptor and 512
+pixel beats, which sets ERROR[1]. The part being loaded is discarded in every
+case.
+
+================================================  =================================================
+Error                                             Then
+================================================  =================================================
+A descriptor beat where a pixel beat was due      The descriptor starts a new superblock
+A last too early, or no last on the final beat    The stream drops beats until the next descriptor
+A pixel beat where a descriptor was due           The stream drops beats until the next descriptor
+A descriptor beat with last set                   The stream drops beats until the next descriptor
+================================================  =================================================
+
+Both streams load the same buffer set. When both parts of the set are complete
+and their sequence numbers are equal, the set is full. When they differ, the
+part with the lower sequence number is discarded, and its stream loads its next
+superblock into the same set, which sets ERROR[2]. Sequence number a is lower
+than b when (a - b) mod 2^16 is at least 2^15.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A read whose address is accepted at the edge at which a write to the
+       same address takes effect
+     - The read returns the value before the write.
+   * - A write to an RWP register at the edge at which the core's copy clears
+       commit
+     - SLVERR, nothing changes, because commit was 1 before that edge.
+   * - A write of 1 to CTRL.commit at the edge at which the copy clears it
+     - Commit reads 0 afterwards. The pending set has not changed, so nothing
+       is lost.
+   * - A commit as a frame-start superblock arrives
+     - The copy takes place at that superblock's start if commit was 1 before
+       it. Otherwise it waits for the next frame-start superblock.
+   * - Enable written 0 as a superblock starts
+     - The superblock starts if enable was 1 before its start edge.
+   * - An ERROR clear at the edge of a new error of the same kind
+     - The bit stays set.
+   * - A register reset while commit is 1
+     - The copy takes place whole, if the core starts a frame-start superblock
+       before the register file clears, or not at all. The pending set and
+       commit clear at the same edge, so no partial set is copied.
+   * - A register reset during a write
+     - The write is abandoned without a response.
+   * - A core reset during a copy
+     - The shadow set holds reset values and wait_commit is 1. Commit reads 0
+       if the register clock saw the copy's acknowledgement before the reset,
+       and then software commits again. Otherwise it reads 1, and the next
+       frame-start superblock takes the same set.
+   * - A core reset while commit is 1 and no copy is under way
+     - Commit stays 1, and the first frame-start superblock after the reset
+       takes the set.
+   * - A result beat or AXI4-Lite response transferred at the edge that first
+       samples its reset low
+     - The receiver has taken it. A final result beat taken there completes
+       its result.
