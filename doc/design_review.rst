@@ -1,0 +1,176 @@
+Design Review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Rows DR11 to
+DR16 come from the review of the plan as changed for the first ten. Every fault
+is fixed in the design. The last column names the testbench run (by its
+plusargs) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The bottom superblock row of a 2160-line frame has 48 lines. Taps of
+       lines 46 and 47 reach lines 48 and 49, outside the frame, but the
+       descriptor had only a bottom flag and a skip mask that treated coded
+       skips and outside blocks alike. All 60 bottom superblocks of every frame
+       were scored wrongly.
+     - High
+     - The descriptor carries the valid width and height. Blocks outside them
+       are not scored, and taps beyond them are unavailable. A skipped block is
+       still filtered, but reports zero and counts in no total.
+     - ``test=frame_edges``, 48-line and narrow superblocks with skip masks,
+       against the reference model
+   * - DR2
+     - A registered ready clears only at the first edge that samples a
+       synchronous reset. Holding it low for the whole reset would wire the
+       reset pin to the output, 450 + 450 ps from ``rst_n`` to ``src_ready``
+       against 879 ps, and 900 + 900 against 1,788 ps on AXI4-Lite.
+     - High
+     - Each reset is registered at its pin. Ready and valid registers clear at
+       the first edge that samples the reset, the rest one edge later, and a
+       beat offered on that edge is not accepted. No input reaches an output
+       without a register.
+     - ``test=reset_core`` and ``test=reset_reg``, with a beat on the first
+       reset edge and in the first cycle after release, and sign-off timing
+   * - DR3
+     - A core reset alone while the deblocked stream runs one superblock ahead
+       of the source stream, or a spurious ``dbk_last`` at beat 300, leaves the
+       streams a superblock apart with every later beat well formed, and
+       nothing detects it.
+     - High
+     - The source stream has a descriptor too, and both descriptors carry a
+       sequence number. When the numbers in a set differ, the part that is
+       behind is discarded until they agree, and ERROR[2] records it.
+     - ``test=stream_errors``, with the streams a superblock apart at a core
+       reset, a spurious last, and a short and a long superblock
+   * - DR4
+     - The scheduler idles at the first reset edge, so the lane clock gate
+       latches a 0. Lane, accumulator, window and direction-search registers
+       then see no edge and keep their random start. After release stale lane
+       stages add to the first block sums, and an unknown value reaches
+       ``res_valid``.
+     - High
+     - Every clock gate is held open while its domain's registered reset is
+       low, and the minimum reset length counts the gate's latch.
+     - ``test=reset_both``, at minimum length from a random start state with
+       every gate closed, and the four-state reset simulation
+   * - DR5
+     - The configuration was copied at every superblock start. Superblock 0 of
+       a frame starts as soon as superblock 2039 of the previous one ends, so a
+       grid row written in three writes could be copied half written, and one
+       superblock scored with mixed settings misleads frame-level selection.
+     - Medium
+     - The configuration is double-buffered. Software writes the pending set
+       and sets commit, and the core copies the whole set at the next
+       superblock with the frame-start flag.
+     - ``test=commit``, with writes in mid-superblock and across a frame start
+   * - DR6
+     - The clamp range was taken over the available taps only. For chroma with
+       damping 3, strengths 1 and 1, a centre of 500, every tap at 510 and a
+       source of 503, AV1 clamps to [500, 510] and gives 503 (error 0), but the
+       plan gave 510 (error 49).
+     - Medium
+     - The clamp range starts at the centre pixel, as in the AV1
+       specification.
+     - Reference model case and ``test=clamp_centre``
+   * - DR7
+     - The grid row is chosen by quantizer band, but no quantizer reached the
+       engine, and with a quantizer delta per superblock its band was unknown.
+     - Medium
+     - The descriptor carries the superblock's quantizer index, and the band
+       thresholds are registers.
+     - ``test=qbands``, with indices in every band and on each threshold
+   * - DR8
+     - The outline was sized from the cell area after repair (7,600 um2), so
+       the starting utilization would read 50 to 52% rather than 54%. At the
+       correct outline the core is 174 to 178 um high, and a two-high memory
+       column needs 168 um plus halos.
+     - High
+     - The outline follows from the scan netlist's area at the floorplan,
+       before repair. Set A and set B macros abut in each column, and the
+       floorplan script fails when the core is lower than the column with its
+       halos.
+     - Floorplan check in CI (utilization on the L-shaped core, column fit)
+       and the first placement run
+   * - DR9
+     - Each 256x128 memory draws 3.0 mW on 1,404 um2 (2.1 W/mm2), so a
+       back-to-back column pair is a 33 x 168 um strip at that density before
+       any logic. With feeds every 50 um per rail the drop scales to about
+       3.6%, over the 3% limit (estimate, not a run).
+     - Medium
+     - Power is estimated by region before freeze. The M8 and M9 straps over
+       the columns are widened or added first, and the M5 to M7 connections
+       into the memories' M4 supply pins are strengthened.
+     - First IR run with the stated memory power and the bump feed model, and
+       its drop map
+   * - DR10
+     - LANES was to be set on the synthesized count, while the outline used a
+       count after repair. Hold on the 1,528 memory input pins (about 50 ps
+       each), scan hold buffers and clock trees add 15 to 30% to the instance
+       count.
+     - Medium
+     - LANES is set on the synthesized logic cell count without buffers and
+       ties, as sign-off counts it, and the outline on the scan netlist's
+       area. The final instance count is reported beside both.
+     - First synthesis run, with the counts for every LANES value tried
+   * - DR11
+     - With availability limited by the valid width and height on every side,
+       an interior superblock lost its right border taps (x = 64 and 65) and
+       its bottom ones (y = 64 and 65), although those pixels are real.
+     - High
+     - The width and height limits apply only on a side whose frame-edge flag
+       is set.
+     - ``test=frame_edges``, with interior superblocks whose border differs
+       from their inside
+   * - DR12
+     - After a core reset each stream dropped beats up to its next last. A
+       stream already at a superblock boundary lost the whole next superblock,
+       and with it a frame-start flag, after every core reset.
+     - Medium
+     - Bit 127 marks a descriptor beat, and a stream drops beats only up to the
+       next descriptor, so a stream at a boundary loses nothing.
+     - ``test=reset_core``, with a reset at a superblock boundary before a
+       frame start
+   * - DR13
+     - A core reset alone returned the shadow configuration to its reset
+       values, and the engine went on scoring with them while software
+       assumed its own settings.
+     - High
+     - A core reset sets STATUS.wait_commit. Superblocks are then dropped and
+       counted in COUNT until a frame start with a new commit, and software
+       must commit again.
+     - ``test=reset_core``
+   * - DR14
+     - The plan allowed no arrival difference between the ``clk`` and
+       ``reg_clk`` ports, so any skew between them in the SoC came straight
+       out of the setup and hold margin of the crossings.
+     - High
+     - The SoC must deliver the two clock edges within 20 ps of each other,
+       and the 20 ps is added to the setup and hold uncertainty between the
+       clocks (50 and 28 ps).
+     - Sign-off timing in func mode at the slow and fast corners
+   * - DR15
+     - A write to the pending set while commit was set could land just before
+       the copy, and the core then took a set of old and new values.
+     - Medium
+     - Such a write is answered SLVERR and changes nothing. Software waits for
+       commit to clear before it writes.
+     - ``test=commit``, with pending writes while commit is set and at the
+       edge at which it clears
+   * - DR16
+     - A core reset during a result cut it after any beat, and the next result
+       followed with nothing to mark its start, so the receiver joined the
+       two.
+     - Medium
+     - ``res_first`` marks the header beat, which carries the position and
+       sequence number. The receiver discards an unfinished result when
+       ``res_first`` arrives.
+     - ``test=reset_core``, with a reset in mid-result
