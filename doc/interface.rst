@@ -311,8 +311,9 @@ is scored with exactly one whole set.
 
 The core samples enable and commit at the ``clk`` edge at which it takes a
 full buffer set. A commit that is set at that edge or later waits for the next
-superblock with the frame-start flag. This start edge is not visible at the ports, so a testbench
-that commits close to it tells from the results which set the superblock used.
+superblock with the frame-start flag. This start edge is not visible at the
+ports, so a testbench that commits close to it tells from the results which set
+the superblock used.
 
 With enable at 0 the core starts no superblock. The current one finishes, and
 the streams stall once both buffer sets are full.
