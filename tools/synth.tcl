@@ -32,8 +32,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# port budgets count from the mean clock arrival at the registers, so the estimate leaves the tree's depth out
+# at the ports, and it counts a BUFx2 at each port rather than the smallest buffer, which is a delay cell
+set_layout_estimate -port_buffer BUFx2_ASAP7_75t_L -figures {latency 0}
+
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
-synthesize -stages $out/stages
+
+# high effort took 6% off the cells of the early top and halved its SLVT share, in four times the time
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
