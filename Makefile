@@ -55,7 +55,8 @@ $(SYNTH_OUT)/lanes%/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc $
 EQUIV_NETLIST ?= $(SYNTH_OUT)/$(TOP).v
 
 equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
-	$(EQUIV) out=$(SYNTH_OUT) netlist=$(EQUIV_NETLIST) libs='$(SLOW_LIBS)' rtl='$(RTL_FILES)' lanes=$(LANES)
+	@echo "equivalence of $(EQUIV_NETLIST) to the RTL, log in $(SYNTH_OUT)/equiv/"
+	@$(EQUIV) out=$(SYNTH_OUT) netlist=$(EQUIV_NETLIST) libs='$(SLOW_LIBS)' rtl='$(RTL_FILES)' lanes=$(LANES)
 
 # the other stages keep their own targets
 -include flow/flow.mk
