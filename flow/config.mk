@@ -1,0 +1,47 @@
+export DESIGN_NAME = cdef_search
+export PLATFORM = asap7
+
+export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# netlist and constraints
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# libraries and memories
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Vt plan
+# LVT comes first, so the flops, clock and hold buffers, ties and taps are LVT. Repair may
+# take any of the three, and the placed report counts the SLVT share against its 32% limit.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# routing layers, M8 and M9 for the grid only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# outline
+export START_UTILIZATION = 0.54
+export OUTLINE_ASPECT = 1.6
+export NOTCH_WIDTH_SHARE = 0.40
+export NOTCH_HEIGHT_SHARE = 0.45
+export OUTLINE_MARGIN = 2.16
+export FROZEN_OUTLINE ?=
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/footprint.tcl
+
+# pins
+export SIDE_PIN_LAYER = M4
+export BOTTOM_PIN_LAYER = M5
+
+# memories
+export MEMORY_COLUMN_HEIGHT = 168
+export MEMORY_CHANNEL = 14.04
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
