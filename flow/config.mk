@@ -45,3 +45,10 @@ export MEMORY_COLUMN_HEIGHT = 168
 export MEMORY_CHANNEL = 14.04
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+
+# taps and power grid
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export TAP_RULE = 30
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
