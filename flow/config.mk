@@ -52,3 +52,16 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export TAP_RULE = 30
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# scan
+export SCAN_CHAINS = 8
+export RESET_PORTS = rst_n reg_rst_n
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefi
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan clean-flow flow-tool
+.PHONY: floorplan place clean-flow flow-tool
 
 flow-tool:
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command comes from tools/tools.mk"; exit 1; }
@@ -39,6 +39,9 @@ $(FLOW_RESULTS)/settings.stamp: $(wildcard $(CURDIR)/flow/*.tcl) $(CURDIR)/flow/
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/settings.stamp
 	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) place
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
