@@ -16,7 +16,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefi
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place clean-flow flow-tool
+FLOW_RUN = $(PNR) -no_init -threads $(FLOW_THREADS) -exit
+
+.PHONY: floorplan place check-floorplan clean-flow flow-tool
 
 flow-tool:
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command comes from tools/tools.mk"; exit 1; }
@@ -42,6 +44,10 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESU
 
 place: floorplan
 	$(FLOW_MAKE) place
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	FLOW_DESIGN=$< FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	$(FLOW_RUN) $(CURDIR)/scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
