@@ -2,8 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_NETLIST ?= $(CURDIR)/build/synth/cdef_search.v
 FLOW_SDC ?= $(CURDIR)/constraints/func.sdc
+FLOW_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
 FLOW_THREADS ?= 6
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cdef_search/base
+FLOW_PICTURES ?= $(CURDIR)/runs
 
 # The platform sets its own DONT_USE_CELLS, which only the command line overrides.
 # Scan flops, clock gates and the xp cells stay usable, and DFFHQx4 stays banned because
@@ -17,8 +19,16 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefi
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_RUN = $(PNR) -no_init -threads $(FLOW_THREADS) -exit
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(CURDIR)/flow/config.mk)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
+	$(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-.PHONY: floorplan place check-floorplan clean-flow flow-tool
+.PHONY: floorplan place placed-timing layout-picture check-floorplan clean-flow flow-tool
 
 flow-tool:
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command comes from tools/tools.mk"; exit 1; }
@@ -45,9 +55,29 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESU
 place: floorplan
 	$(FLOW_MAKE) place
 
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	FLOW_DESIGN=$< FLOW_DEF=$@ $(FLOW_RUN) $(CURDIR)/flow/write_def.tcl
+
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	FLOW_DESIGN=$< FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	$(FLOW_RUN) $(CURDIR)/scripts/check_floorplan.tcl
+
+FLOW_TIMING_ENV = FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_RESULTS=$(FLOW_RESULTS) \
+	FLOW_REPORTS=$(FLOW_BUILD)/reports/asap7/cdef_search/base FLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+	FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl FLOW_FASTROUTE=$(FLOW_PLATFORM)/fastroute.tcl \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4
+
+placed-timing: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_TIMING_ENV) FLOW_MODE=func FLOW_MODE_SDC=$(FLOW_SDC) \
+	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_func.log 2>&1
+	$(FLOW_TIMING_ENV) FLOW_MODE=shift FLOW_MODE_SDC=$(FLOW_SHIFT_SDC) \
+	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_shift.log 2>&1
+	@grep -h -E "^(func|shift|placed) " $(FLOW_RESULTS)/placed_func.log $(FLOW_RESULTS)/placed_shift.log
+
+layout-picture: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURES=$(FLOW_PICTURES) \
+	FLOW_PICTURE_NAME=placement openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
