@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories: M5 straps across the M4 supply pins
-define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram_256x.*} -halo 1.0
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram_256x.*} -halo {1.0 0.0 1.0 0.0}
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.454
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
