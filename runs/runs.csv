@@ -1,0 +1,5 @@
+run,stage,WNS,TNS,hold,overflow,DRC count,area
+placement-01-channels,global placement (legalization failed),-,-,-,-,-,-
+placement-02-scan-enable,detailed placement,-,-,-,-,-,-
+placement-03-grid,detailed placement,-,-,-,-,-,-
+placement-04-trial,detailed placement,-46.1 ps,-3715.5 ps,17.8 ps,4 tracks in 4 gcells,-,7050.6 um2 cells and 15449.3 um2 macros
