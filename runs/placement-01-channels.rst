@@ -9,11 +9,8 @@ design's timing or area.
 
 The memory placement put partial blockages (at most 30% of cells) over the two pin channels and
 a 6 um strip on the lane side of C5, to keep room for the hold buffers that the memory inputs
-need after the clock tree. Global placement honoured them, but detailed placement failed::
-
-   [WARNING DPL-9532] 3115 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_1_2_Left_0.
-   [WARNING DPL-0004] Placed in rows check failed (3115).
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+need after the clock tree. Global placement honoured them, but detailed placement failed its
+placement check on 3115 tap cells, all at the ends of rows under those blockages.
 
 The legalizer takes every blockage as hard, so the tap cells at the ends of the channel rows
 counted as cells outside rows, and no later step could have put a hold buffer in a channel.

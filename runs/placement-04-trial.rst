@@ -17,7 +17,7 @@ at its scan size::
 The core height is 176.58 um against 170.16 um for a two-high column with its halos. With the
 outline held at 250.128 x 156.33 um (``FROZEN_OUTLINE``), the floorplan stopped as it should::
 
-   Error: floorplan.tcl, 5 core height 152.01 um is below the two-high memory column with halos (170.16 um), so the floorplan must be redrawn
+   core height 152.01 um is below the two-high memory column with halos (170.16 um), so the floorplan must be redrawn
 
 Placed design
 -------------
