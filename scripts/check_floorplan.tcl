@@ -58,7 +58,12 @@ if { abs($ratio - [setting OUTLINE_ASPECT]) > 0.01 } {
 
 # starting utilization on the L-shaped core
 set record [open $::env(FLOW_RESULTS)/outline.txt]
-set outline [dict create {*}[regsub -all {\n} [read $record] " "]]
+set outline [dict create]
+foreach line [split [read $record] "\n"] {
+  if { [llength $line] > 1 } {
+    dict set outline [lindex $line 0] [lrange $line 1 end]
+  }
+}
 close $record
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -178,23 +183,27 @@ foreach net [$block getNets] {
   }
   $decoder begin $wire
   set previous ""
+  set faults {}
   while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
     if { $opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
          || $opcode == $odb::dbWireDecoder_SHORT } {
       set previous ""
       if { [[$decoder getLayer] getRoutingLevel] > $top_level } {
-        fail "net [$net getName] routes on [[$decoder getLayer] getName]"
+        lappend faults "routes on [[$decoder getLayer] getName]"
       }
     } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
       set point [lrange [$decoder getPoint] 0 1]
       if { $previous ne "" } {
         lassign [concat $previous $point] x0 y0 x1 y1
         if { [in_notch [expr { min($x0, $x1) }] [expr { min($y0, $y1) }] [expr { max($x0, $x1) }] [expr { max($y0, $y1) }]] } {
-          fail "net [$net getName] is wired through the notch"
+          lappend faults "is wired through the notch"
         }
       }
       set previous $point
     }
+  }
+  foreach fault [lsort -unique $faults] {
+    fail "net [$net getName] $fault"
   }
 }
 
@@ -353,6 +362,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set before $failures
 set chains [setting SCAN_CHAINS]
 set lengths {}
 set on_chains 0
@@ -405,11 +415,11 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 }
 set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
-if { $on_chains != $scan_flops } {
+if { $scan_flops == 0 || $on_chains != $scan_flops } {
   fail "$on_chains of $scan_flops scan flops are on the chains"
 } elseif { $spread > 1 } {
   fail "chain lengths $lengths differ by $spread"
-} else {
+} elseif { $failures == $before } {
   pass "$chains scan chains of $lengths flops"
 }
 
