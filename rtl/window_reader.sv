@@ -72,10 +72,12 @@ module window_reader
   logic [6:0] last_row;
   logic [6:0] strip_end;
   logic last_strip;
-  logic filter_end;
-  logic filter_next_end;
-  logic sweep_next_end;
-  logic at_end;
+  logic second_last;
+  logic third_last;
+  logic at_last;
+  logic take;
+  logic early;
+  logic pending;
   logic start;
   logic row_end;
   logic [3:0] step;
@@ -97,11 +99,8 @@ module window_reader
   assign last_row = chroma ? 7'd35 : 7'd67;
   assign strip_end = {1'b0, x0} + 7'(LANES);
   assign last_strip = chroma ? (strip_end >= 7'd32) : (strip_end >= 7'd64);
-  assign filter_end = last_strip & (row == last_row);
-  assign filter_next_end = last_strip & (row == last_row - 7'd1);
-  assign sweep_next_end = (row == 7'd64) & (x0 == 6'd56);
-  assign at_end = active & cmd_idle;
-  assign start = cmd_start & cmd_idle;
+  assign second_last = sweep ? (row == 7'd64) & (x0 == 6'd56) : last_strip & (row == last_row - 7'd1);
+  assign third_last = sweep ? (row == 7'd63) & (x0 == 6'd56) : last_strip & (row == last_row - 7'd2);
   assign row_end = sweep ? (row[2:0] == 3'd1) : (row == last_row);
 
   // column steps of a strip or a block
@@ -118,9 +117,62 @@ module window_reader
   assign row_sum = {1'b0, source_offset} + (chroma ? 5'd8 : 5'd4);
   assign row_carry = (row_sum >= 5'd12);
 
+  // command hand-over
+  // cmd_idle rises two cycles before the last read of a command reaches the memories. A start in the first of
+  // these cycles is held for one cycle, so that starts taken straight from cmd_idle and starts registered from
+  // it both follow the last read without a gap.
+  logic pending_sweep;
+  logic [1:0] pending_kind;
+  logic [2:0] pending_cand;
+  logic [1:0] pending_plane;
+  strength_t pending_pair;
+  logic [2:0] pending_damping;
+  logic pending_set;
+  logic next_sweep;
+  logic [1:0] next_kind;
+  logic [2:0] next_cand;
+  logic [1:0] next_plane;
+  strength_t next_pair;
+  logic [2:0] next_damping;
+  logic next_set;
+
+  assign take = cmd_start & cmd_idle;
+  assign early = take & active & !at_last;
+  assign start = (take & !early) | pending;
+  assign next_sweep = pending ? pending_sweep : cmd_sweep;
+  assign next_kind = pending ? pending_kind : cmd_kind;
+  assign next_cand = pending ? pending_cand : cmd_cand;
+  assign next_plane = pending ? pending_plane : cmd_plane;
+  assign next_pair = pending ? pending_pair : cmd_pair;
+  assign next_damping = pending ? pending_damping : cmd_damping;
+  assign next_set = pending ? pending_set : cmd_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      active <= 1'b0;
+      at_last <= 1'b0;
+      cmd_idle <= 1'b1;
+      pending <= 1'b0;
+    end else begin
+      active <= start | (active & !at_last);
+      at_last <= active & !start & second_last;
+      cmd_idle <= !take & (cmd_idle | (active & !start & third_last));
+      pending <= early;
+    end
+    if (early) begin
+      pending_sweep <= cmd_sweep;
+      pending_kind <= cmd_kind;
+      pending_cand <= cmd_cand;
+      pending_plane <= cmd_plane;
+      pending_pair <= cmd_pair;
+      pending_damping <= cmd_damping;
+      pending_set <= cmd_set;
+    end
+  end
+
   // plane origins in the buffers
   always_comb begin
-    case (cmd_sweep ? PLANE_Y : cmd_plane)
+    case (next_sweep ? PLANE_Y : next_plane)
       PLANE_CB: begin
         start_word = 10'd341;
         start_offset = 4'd4;
@@ -144,33 +196,21 @@ module window_reader
   assign row_base = plane_base + (chroma ? {1'b0, row} : {row, 1'b0});
 
   // command and position
-  // cmd_idle rises one cycle before the last read of a command reaches the memories, so that a command
-  // started in that cycle follows it without a gap
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      active <= 1'b0;
-      cmd_idle <= 1'b1;
-    end else begin
-      active <= start | (active & !at_end);
-      cmd_idle <= !start & (cmd_idle | (sweep ? sweep_next_end : filter_next_end));
-    end
-  end
-
   // the position runs on while idle, and its reads are not enabled then
   always_ff @(posedge clk) begin
     if (start) begin
-      sweep <= cmd_sweep;
-      plane <= cmd_sweep ? PLANE_Y : cmd_plane;
-      kind <= cmd_kind;
-      cand <= cmd_cand;
-      pair <= cmd_pair;
-      damping <= cmd_damping;
-      read_set <= cmd_set;
-      row <= cmd_sweep ? 7'd2 : 7'd0;
+      sweep <= next_sweep;
+      plane <= next_sweep ? PLANE_Y : next_plane;
+      kind <= next_kind;
+      cand <= next_cand;
+      pair <= next_pair;
+      damping <= next_damping;
+      read_set <= next_set;
+      row <= next_sweep ? 7'd2 : 7'd0;
       x0 <= 6'd0;
       column_group <= 1'b0;
       column_bank <= 2'd0;
-      column_offset <= cmd_sweep ? 4'd2 : 4'd0;
+      column_offset <= next_sweep ? 4'd2 : 4'd0;
       strip_word <= start_word;
       strip_offset <= start_offset;
       source_word <= start_word;
@@ -242,7 +282,7 @@ module window_reader
       rd_set <= read_set;
       issue_window <= active & !sweep & (row >= 7'd4);
       issue_sweep <= active & sweep;
-      issue_last <= active & !sweep & filter_end;
+      issue_last <= at_last & !sweep;
     end
     dbk_rd_addr[0] <= row_base + {7'd0, column_group} + {7'd0, column_bank == 2'd2};
     dbk_rd_addr[1] <= row_base + {7'd0, column_group};
