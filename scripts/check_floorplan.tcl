@@ -250,7 +250,7 @@ if { $failures == $before } {
 
 # scan: chains by their connections, from scan_in to scan_out
 proc is_relay { inst } {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 proc output_term { inst } {
   foreach iterm [$inst getITerms] {
