@@ -209,12 +209,34 @@ proc input_pin { inst } {
   return [$inst findITerm [expr { [string match DLL* [[$inst getMaster] getName]] ? "D" : "SI" }]]
 }
 
-for { set chain 0 } { $chain < $chains } { incr chain } {
-  set order [dict get $members $chain]
-  for { set i [expr { [llength $order] - 1 }] } { $i > 0 && ![usable_tail [lindex $order $i]] } { incr i -1 } { }
-  if { $i != [llength $order] - 1 } {
-    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+# The tail drives scan_out, which the functional constraints time as an output, so of the
+# last flops in the order it is the one with the lightest output nearest to the port.
+proc pick_tail { order port } {
+  set box [$port getBBox]
+  set best ""
+  for { set i [expr { [llength $order] - 1 }] } { $i > 0 && $i >= [llength $order] - 32 } { incr i -1 } {
+    set inst [lindex $order $i]
+    if { ![usable_tail $inst] } {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set loads [expr { $net eq "NULL" ? 0 : [llength [$net getITerms]] }]
+    lassign [location $inst] x y
+    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
+    if { $best eq "" || $loads < $best_loads || ($loads == $best_loads && $distance < $best_distance) } {
+      set best $i
+      set best_loads $loads
+      set best_distance $distance
+    }
   }
+  if { $best eq "" } {
+    error "no flop near the end of the order can end a chain"
+  }
+  return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
+}
+
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set order [pick_tail [dict get $members $chain] [$block findBTerm "scan_out\[$chain\]"]]
 
   # port to head
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
