@@ -63,5 +63,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/delay_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/delay_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/delay_cells.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_repair.tcl
+
+# Port buffering takes the smallest buffer, which with the xp cells free is the HB1xp67
+# delay cell, and repair leaves port buffers as they are.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
