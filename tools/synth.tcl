@@ -33,8 +33,8 @@ set_register_policy keep
 set_keep_registers
 
 # port budgets count from the mean clock arrival at the registers, so the estimate leaves the tree's depth out
-# at the ports, and it counts a BUFx2 at each port rather than the smallest buffer, which is a delay cell
-set_layout_estimate -port_buffer BUFx2_ASAP7_75t_L -figures {latency 0}
+# at the ports, and it counts the BUFx4 that the flow puts at each port rather than the smallest buffer
+set_layout_estimate -port_buffer BUFx4_ASAP7_75t_L -figures {latency 0}
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
