@@ -19,20 +19,20 @@ set columns_width [expr { double($columns_right - $core_left) / $dbu }]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 
-# The memory columns draw about 2.1 W/mm2, so M7 and M9 run at twice the density over
-# them, M9 also wider; the logic area keeps the coarser pitch.
+# M8 and M9 carry nothing else, so they run at full width every 10 um. The memory columns
+# draw about 2.1 W/mm2, so over them M9 is wider still and M7 runs at twice its pitch.
 set dense_sets [expr { int(ceil($columns_width / 10.0)) }]
-set coarse_offset [expr { 2.0 + 10.0 * $dense_sets + 2.0 }]
+set coarse_offset [expr { 2.0 + 10.0 * $dense_sets }]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 5.0 -offset 2.0 \
   -number_of_straps [expr { 2 * $dense_sets }]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.0 -offset $coarse_offset
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.0 -offset [expr { $coarse_offset + 2.0 }]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 2.0 -pitch 10.0 -offset 1.5 \
   -number_of_straps $dense_sets
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset $coarse_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $coarse_offset
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
