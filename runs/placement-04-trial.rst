@@ -40,9 +40,8 @@ global route overflows 4 tracks in 4 of 964,314 gcells. The misses are trial ari
 (``shadow1`` into the ``weighted`` registers of the lanes) and are not reported to the RTL
 owners.
 
-The picture shows the placement (``placement.png``) and its estimated congestion
-(``placement-rudy.png``). The logic fills the lane area beside C5 and the bottom arm, the
-channels stay sparse, and the notch is empty.
+The pictures of this run showed the logic in the lane area beside C5 and in the bottom arm,
+sparse channels and an empty notch. Those of placement 05 have replaced them.
 
 Checks
 ------
