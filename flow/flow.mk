@@ -28,7 +28,7 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-.PHONY: floorplan place placed-timing layout-picture check-floorplan clean-flow flow-tool
+.PHONY: floorplan place placed-timing drop-estimate layout-picture check-floorplan clean-flow flow-tool
 
 flow-tool:
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command comes from tools/tools.mk"; exit 1; }
@@ -74,6 +74,13 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_TIMING_ENV) FLOW_MODE=shift FLOW_MODE_SDC=$(FLOW_SHIFT_SDC) \
 	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_shift.log 2>&1
 	@grep -h -E "^(func|shift|placed) " $(FLOW_RESULTS)/placed_func.log $(FLOW_RESULTS)/placed_shift.log
+
+drop-estimate: $(FLOW_RESULTS)/3_place.odb
+	FLOW_DESIGN=$< FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
+	FLOW_SCRIPTS=$(CURDIR)/flow FLOW_LIMITS=$(CURDIR)/signoff/cdef_search.limits.toml FLOW_VOLTAGE=0.63 \
+	FLOW_REPORTS=$(FLOW_BUILD)/reports/asap7/cdef_search/base \
+	$(FLOW_RUN) $(CURDIR)/flow/drop_estimate.tcl > $(FLOW_RESULTS)/drop_estimate.log 2>&1
+	@grep "^drop " $(FLOW_RESULTS)/drop_estimate.log
 
 layout-picture: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURES=$(FLOW_PICTURES) \

@@ -80,7 +80,7 @@ Power grid
 ----------
 
 The drop estimate of placement 03 (bumps every 50 um, memories at their stated power, cells
-at the timer's default activity) gave 3.70% on VDD and 3.09% on VSS on this netlist, over the
+at the timer's default activity), now ``make drop-estimate``, gave 3.70% on VDD and 3.09% on VSS on this netlist, over the
 3% limit. The worst node sat at the top of the lane area, near the notch's left edge, in the
 dense arithmetic of the direction search. Trials of the grid:
 
