@@ -70,16 +70,19 @@ FLOW_TIMING_ENV = FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_RESULTS=$(FLOW_RE
 
 placed-timing: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_TIMING_ENV) FLOW_MODE=func FLOW_MODE_SDC=$(FLOW_SDC) \
-	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_func.log 2>&1
+	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_func.log 2>&1 \
+	|| { tail -20 $(FLOW_RESULTS)/placed_func.log; exit 1; }
 	$(FLOW_TIMING_ENV) FLOW_MODE=shift FLOW_MODE_SDC=$(FLOW_SHIFT_SDC) \
-	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_shift.log 2>&1
+	$(FLOW_RUN) $(CURDIR)/flow/placed_timing.tcl > $(FLOW_RESULTS)/placed_shift.log 2>&1 \
+	|| { tail -20 $(FLOW_RESULTS)/placed_shift.log; exit 1; }
 	@grep -h -E "^(func|shift|placed) " $(FLOW_RESULTS)/placed_func.log $(FLOW_RESULTS)/placed_shift.log
 
 drop-estimate: $(FLOW_RESULTS)/3_place.odb
 	FLOW_DESIGN=$< FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
 	FLOW_SCRIPTS=$(CURDIR)/flow FLOW_LIMITS=$(CURDIR)/signoff/cdef_search.limits.toml FLOW_VOLTAGE=0.63 \
 	FLOW_REPORTS=$(FLOW_BUILD)/reports/asap7/cdef_search/base \
-	$(FLOW_RUN) $(CURDIR)/flow/drop_estimate.tcl > $(FLOW_RESULTS)/drop_estimate.log 2>&1
+	$(FLOW_RUN) $(CURDIR)/flow/drop_estimate.tcl > $(FLOW_RESULTS)/drop_estimate.log 2>&1 \
+	|| { tail -20 $(FLOW_RESULTS)/drop_estimate.log; exit 1; }
 	@grep "^drop " $(FLOW_RESULTS)/drop_estimate.log
 
 layout-picture: $(FLOW_RESULTS)/3_place.def
