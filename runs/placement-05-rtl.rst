@@ -30,8 +30,8 @@ lockup latch in chain 7.
 Placed timing
 -------------
 
-The first placement missed the -45 ps goal by far. Four changes, each run in turn, brought the
-core clock in:
+The first placement missed the -45 ps goal by far. The changes below, each run in turn,
+brought the core clock in:
 
 ==================================================  ============  ============
 Flow                                                clk WNS (ps)  clk TNS (ps)
@@ -42,7 +42,8 @@ Chain tails by lightest output load                 -62.1         -129.3
 Ports buffered with BUFx4                           -30.6         -450.0
 Setup repair moved after legalization               -46.8         -287.3
 HB delay cells kept out of placement                -12.3         -58.1
-Final grid (below)                                  -16.9         -70.9
+Final grid (below), build updated step by step      -16.9         -70.9
+The same settings, two builds from clean            +20.7         0
 ==================================================  ============  ============
 
 After the setup repair the worst paths ran from chain tails to ``scan_out``, which the
@@ -50,30 +51,31 @@ functional constraints time with 450 ps outside. Their port buffers had been siz
 HB1xp67 (170 ps into the 10 fF load) during timing-driven global placement, and repair leaves
 port buffers alone. Naming BUFx4 for port buffering did not hold, because the sizer went to
 the delay cell again. The delay cells are now out of reach in every placement step and stay
-free for hold repair after the clock tree. Runs that differ only in the grid spread from
--16.9 to +24.0 ps, so the last rows differ by noise.
+free for hold repair after the clock tree. The last two rows share every setting: the build
+that had been updated step by step from earlier runs gave -16.9 ps, and two builds from clean,
+one of them repeated on the same folder, gave +20.7 ps. The clean figures are the ones kept.
 
 ==================  ============  ============  ==========
 Mode and clock      Setup WNS     Setup TNS     Hold WNS
 ==================  ============  ============  ==========
-func, clk           -16.9 ps      -70.9 ps      27.3 ps
-func, reg_clk       194.1 ps      0             33.1 ps
-shift, clk          4809.2 ps     0             27.3 ps
-shift, reg_clk      4894.5 ps     0             34.8 ps
+func, clk           20.7 ps       0             27.0 ps
+func, reg_clk       354.8 ps      0             0.5 ps
+shift, clk          4807.5 ps     0             25.8 ps
+shift, reg_clk      4889.0 ps     0             0.5 ps
 ==================  ============  ============  ==========
 
-Cells grew to 7593.0 um2, which puts the L-shaped core at 54.81%. SLVT cells are 10.8% of
-55,122. A trial global route overflows 28 tracks in 28 of 989,964 gcells. ``reg_clk`` has
-10.7% of its period to spare.
+Cells grew to 7612.0 um2, which puts the L-shaped core at 54.85%. SLVT cells are 12.8% of
+55,523. A trial global route overflows 34 tracks in 33 of 989,964 gcells. ``reg_clk`` has
+19.5% of its period to spare. Hold is not repaired before the clock tree, and the 0.5 ps on
+``reg_clk`` is under ideal clocks.
 
-The worst core paths, for the owners of the lanes, the direction search and the accumulator:
+No core path misses. The tightest, for the owners of the lanes and the direction search:
 
 =========  ==========================================  ===========================================
 Slack      Start                                       End
 =========  ==========================================  ===========================================
--16.9 ps   g_lane[2].u_lane.s2_sec_constrained[9][2]   g_lane[2].u_lane.s3_sum[9]
--12.6 ps   u_dir.s2_unit_sum[11]                       u_dir.s3_cost[29]
--5.8 ps    u_accum.group_lo[1][0]                      u_accum.row_sum[22]
+20.7 ps    g_lane[3].u_lane.s2_negative[4]             g_lane[3].u_lane.s3_sum[10]
+30.3 ps    u_dir.g_slot[12].stored[3]                  u_dir.s2_unit_sum[23]
 =========  ==========================================  ===========================================
 
 Power grid
@@ -91,7 +93,7 @@ As in placement 03                                   3.70%        3.09%
 M8 and M9 2.0 um every 10 um over the whole core     2.67%        2.58%
 The same, M7 every 5 um over the whole core          2.30%        2.14%
 The same as the second row, M5 every 2.7 um          1.44%        1.39%
-Kept: fourth row, M7 and M9 heavier on the columns   1.46%        1.50%
+Kept: fourth row, M7 and M9 heavier on the columns   1.44%        1.39%
 ===================================================  ===========  ===========
 
 In the grid kept, M9 is 3.0 um wide and M7 runs every 5 um over the memory columns.
