@@ -91,3 +91,44 @@ layout-picture: $(FLOW_RESULTS)/3_place.def
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# Stages after placement. Each restarts from the saved database of the stage before, so a
+# changed hook or setting of that stage is taken up without a new placement.
+.PHONY: cts route final gds final-def
+
+cts: $(FLOW_RESULTS)/3_place.odb | flow-tool
+	$(FLOW_MAKE) do-cts
+
+# timing of a stage in both modes at the slow, fast and typical corners
+corner_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*))) \
+	$(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+STAGE_DESIGN_cts = 4_cts.odb
+STAGE_DESIGN_grt = 5_1_grt.odb
+STAGE_DESIGN_route = 5_route.odb
+STAGE_DESIGN_final = 6_final.odb
+STAGE_DESIGN_eco = 5_route_eco.odb
+STAGE_PARASITICS_cts = placement
+STAGE_PARASITICS_grt = global_routing
+STAGE_PARASITICS_route = extraction
+STAGE_PARASITICS_final = extraction
+STAGE_PARASITICS_eco = extraction
+CORNER_LIBS_slow = $(call corner_libs,SS)
+CORNER_LIBS_fast = $(call corner_libs,FF)
+CORNER_LIBS_typical = $(call corner_libs,TT)
+
+timing-%:
+	@test -f $(FLOW_RESULTS)/$(STAGE_DESIGN_$*) || { echo "$(FLOW_RESULTS)/$(STAGE_DESIGN_$*) is missing"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/reports/asap7/cdef_search/base
+	@for mode in func shift; do \
+	  sdc=$(FLOW_SDC); test $$mode = shift && sdc=$(FLOW_SHIFT_SDC); \
+	  for corner in slow fast typical; do \
+	    case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; \
+	      *) libs="$(CORNER_LIBS_typical)";; esac; \
+	    log=$(FLOW_RESULTS)/timing_$*_$${mode}_$$corner.log; \
+	    $(FLOW_TIMING_ENV) FLOW_DESIGN=$(FLOW_RESULTS)/$(STAGE_DESIGN_$*) FLOW_STAGE=$* FLOW_MODE=$$mode FLOW_MODE_SDC=$$sdc \
+	    FLOW_CORNER=$$corner FLOW_LIBS="$$libs" FLOW_PARASITICS=$(STAGE_PARASITICS_$*) \
+	    FLOW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	    $(FLOW_RUN) $(CURDIR)/flow/stage_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -h "^$* " $$log; \
+	  done; \
+	done

@@ -1,0 +1,21 @@
+# clock wires on the tree's own layer
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the memories a macro tree of their own, clocked well ahead of
+# the registers that feed them, and their inputs would then need many hold buffers. Their
+# clock pins leave the clock here, and post_cts.tcl hangs them on the register tree.
+set block [ord::get_db_block]
+set ::memory_clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getInst] isBlock] } {
+        lappend ::memory_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [get_name $clock] [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "Memory clock pins off the tree: [llength $::memory_clock_pins]"
