@@ -1,0 +1,61 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS = build/checks
+CHECK_THREADS = 3
+CHECK_TIMEOUT = 1800
+CHECK_RESULTS = build/flow/results/asap7/cdef_search/base
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_PNR = timeout $(CHECK_TIMEOUT) $(PNR) -no_init -threads $(CHECK_THREADS) -exit
+CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS)
+
+# latest database of the layout flow
+check_latest = $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,$(1))))
+CHECK_PLACED = $(call check_latest,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)
+
+.PHONY: scan-shift FORCE
+
+# cell models
+# The kit models RVT alone. The LVT and SLVT copies differ only in name, and flop and latch
+# outputs switch 50 ps after the clock, so that zero-delay clock buffers cannot race the data.
+CHECK_MODEL_FILES = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+	$(CHECK_PLATFORM)/verilog/stdcell/empty.v
+CHECK_CELLS = $(foreach vt,R L SL,$(CHECKS)/cells/cells_$(vt).v)
+CHECK_MEMORIES = $(CHECK_PLATFORM)/verilog/fakeram_256x128.v $(CHECK_PLATFORM)/verilog/fakeram_256x64.v
+
+$(CHECKS)/cells/cells_%.v: $(CHECK_MODEL_FILES)
+	@mkdir -p $(@D)
+	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+		-e 's/^\tbuf (\(QN\?\), \(int_fwire_IQN\?\));/\tbuf #0.05 (\1, \2);/' $^ > $@
+
+# scan shift
+SCAN_DESIGN ?= $(CHECK_PLACED)
+SCAN_STITCH_LOG ?= build/flow/logs/asap7/cdef_search/base/3_1_place_gp_skip_io.log
+SCAN_NETLIST ?= $(CHECKS)/layout.v
+
+# a database that replaces another, older or not, writes the netlist again
+$(CHECKS)/layout.source: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SCAN_DESIGN)' | cmp -s - $@ || echo '$(SCAN_DESIGN)' > $@
+
+$(CHECKS)/layout.v $(CHECKS)/chains.f &: $(CHECKS)/layout.source $(SCAN_DESIGN) $(SCAN_STITCH_LOG) scripts/scan_chains.tcl
+	@test -n "$(SCAN_DESIGN)" || { echo "scan-shift: no placed or routed database in $(CHECK_RESULTS)"; exit 1; }
+	@CHECK_DESIGN=$(SCAN_DESIGN) CHECK_NETLIST=$(CHECKS)/layout.v CHECK_EXPECTATIONS=$(CHECKS)/chains.f \
+		CHECK_STITCH_LOG=$(SCAN_STITCH_LOG) CHECK_CHAINS=8 \
+		$(CHECK_PNR) scripts/scan_chains.tcl > $(CHECKS)/chains.log 2>&1 \
+		|| { tail -20 $(CHECKS)/chains.log; exit 1; }
+	@grep '^chain' $(CHECKS)/chains.log
+
+# a copy with one chain cut short, on which scan-shift must fail
+$(CHECKS)/broken_chain.v: $(SCAN_DESIGN) tests/own/break_chain.tcl
+	@CHECK_DESIGN=$(SCAN_DESIGN) CHECK_NETLIST=$@ $(CHECK_PNR) tests/own/break_chain.tcl > $(CHECKS)/broken_chain.log 2>&1 \
+		|| { tail -20 $(CHECKS)/broken_chain.log; exit 1; }
+	@grep '^SI of' $(CHECKS)/broken_chain.log
+
+scan-shift: $(SCAN_NETLIST) $(CHECKS)/chains.f $(CHECK_CELLS) $(CHECK_MEMORIES) scripts/scan_shift_tb.sv
+	@test -n "$(SCAN_DESIGN)" || { echo "scan-shift: no placed or routed database in $(CHECK_RESULTS)"; exit 1; }
+	@echo "scan shift through $(SCAN_NETLIST) from $(SCAN_DESIGN), log in $(CHECKS)/scan_shift.log"
+	@timeout $(CHECK_TIMEOUT) $(CHECK_SIM) -nospecify --top scan_shift_tb -f $(CHECKS)/chains.f $(CHECK_CELLS) \
+		$(CHECK_MEMORIES) $(SCAN_NETLIST) scripts/scan_shift_tb.sv > $(CHECKS)/scan_shift.log 2>&1; \
+	status=$$?; \
+	grep -E '^(chain|scan shift)|FATAL' $(CHECKS)/scan_shift.log || tail -20 $(CHECKS)/scan_shift.log; \
+	test $$status -eq 0 && grep -q '^scan shift: 8 chains PASS' $(CHECKS)/scan_shift.log
