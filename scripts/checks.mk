@@ -12,7 +12,7 @@ CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS)
 check_latest = $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,$(1))))
 CHECK_PLACED = $(call check_latest,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)
 
-.PHONY: scan-shift FORCE
+.PHONY: scan-shift reset-x FORCE
 
 # cell models
 # The kit models RVT alone. The LVT and SLVT copies differ only in name, and flop and latch
@@ -59,3 +59,17 @@ scan-shift: $(SCAN_NETLIST) $(CHECKS)/chains.f $(CHECK_CELLS) $(CHECK_MEMORIES) 
 	status=$$?; \
 	grep -E '^(chain|scan shift)|FATAL' $(CHECKS)/scan_shift.log || tail -20 $(CHECKS)/scan_shift.log; \
 	test $$status -eq 0 && grep -q '^scan shift: 8 chains PASS' $(CHECKS)/scan_shift.log
+
+# four-state reset
+RESET_X_RTL ?= $(or $(RTL_FILES),rtl/cdef_pkg.sv $(filter-out rtl/cdef_pkg.sv,$(wildcard rtl/*.sv)))
+RESET_X_NETLIST ?= $(or $(wildcard build/synth/cdef_search.v),$(CHECKS)/layout.v)
+RESET_X_ORDERS = together core_first register_first
+RESET_X_SEEDS = 1 2
+RESET_X_ARGS ?=
+
+reset-x: $(CHECK_CELLS) $(CHECK_MEMORIES) $(RESET_X_RTL) $(RESET_X_NETLIST) scripts/reset_x_tb.sv scripts/reset_x.tcl
+	@echo "reset-x on the RTL and $(RESET_X_NETLIST), logs in $(CHECKS)/reset_x"
+	@CHECK_SIM='$(CHECK_SIM)' CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_OUT=$(CHECKS)/reset_x \
+		CHECK_MODELS='$(CHECK_CELLS) $(CHECK_MEMORIES)' CHECK_RTL='$(RESET_X_RTL)' CHECK_NETLIST=$(RESET_X_NETLIST) \
+		CHECK_BENCH=scripts/reset_x_tb.sv CHECK_ORDERS='$(RESET_X_ORDERS)' CHECK_SEEDS='$(RESET_X_SEEDS)' \
+		CHECK_ARGS='$(RESET_X_ARGS)' tclsh scripts/reset_x.tcl
