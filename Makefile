@@ -22,7 +22,7 @@ SLOW_LIBS = $(foreach vt,$(VTS),\
 
 # empty keeps the value that the RTL sets
 LANES ?=
-SWEEP_LANES = 4 6 8
+SWEEP_LANES = 4 5 6 7 8
 
 .PHONY: synth synth-sweep equiv FORCE
 
