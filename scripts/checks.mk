@@ -11,8 +11,9 @@ CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS)
 # latest database of the layout flow
 check_latest = $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,$(1))))
 CHECK_PLACED = $(call check_latest,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)
+CHECK_TREE = $(call check_latest,4_cts.odb 5_2_route.odb 6_final.odb)
 
-.PHONY: scan-shift reset-x FORCE
+.PHONY: scan-shift reset-x clock-check FORCE
 
 # cell models
 # The kit models RVT alone. The LVT and SLVT copies differ only in name, and flop and latch
@@ -73,3 +74,32 @@ reset-x: $(CHECK_CELLS) $(CHECK_MEMORIES) $(RESET_X_RTL) $(RESET_X_NETLIST) scri
 		CHECK_MODELS='$(CHECK_CELLS) $(CHECK_MEMORIES)' CHECK_RTL='$(RESET_X_RTL)' CHECK_NETLIST=$(RESET_X_NETLIST) \
 		CHECK_BENCH=scripts/reset_x_tb.sv CHECK_ORDERS='$(RESET_X_ORDERS)' CHECK_SEEDS='$(RESET_X_SEEDS)' \
 		CHECK_ARGS='$(RESET_X_ARGS)' tclsh scripts/reset_x.tcl
+
+# clock tree
+CLOCK_DESIGN ?= $(CHECK_TREE)
+CLOCK_SLEW_LIMIT = 60
+CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
+check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram_256x64.lib
+
+clock-check: scripts/clock_tree.tcl
+	@test -n "$(CLOCK_DESIGN)" || { echo "clock-check: no clock tree yet, neither 4_cts.odb nor a routed database in $(CHECK_RESULTS)"; exit 1; }
+	@echo "clock tree of $(CLOCK_DESIGN), logs in $(CHECKS)/clock"
+	@mkdir -p $(CHECKS)/clock
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,SS FF TT, \
+	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_MODE=$(mode) CHECK_SDC=constraints/$(mode).sdc CHECK_CORNER=$(corner) \
+		CHECK_LIBS='$(call check_libs,$(corner))' CHECK_CLOCKS='clk reg_clk' CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+		CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+		CHECK_SPEF=$(CHECKS)/clock/$(mode)_$(corner).spef \
+		$(CHECK_PNR) scripts/clock_tree.tcl > $(CHECKS)/clock/$(mode)_$(corner).log 2>&1 || status=1;)) \
+	printf '%-6s %-6s %-8s %9s %7s %7s %7s %6s %-13s %6s %6s %5s  %s\n' mode corner clock registers min mean max skew \
+		macros pins slew over 'worst pin'; \
+	grep -h '^row' $(foreach mode,func shift,$(foreach corner,SS FF TT,$(CHECKS)/clock/$(mode)_$(corner).log)) \
+		| cut -c5-; \
+	grep -h -E '^(func|shift) ' $(foreach mode,func shift,$(foreach corner,SS FF TT,$(CHECKS)/clock/$(mode)_$(corner).log)); \
+	$(foreach mode,func shift,$(foreach corner,SS FF TT,grep -q '^parasitics' $(CHECKS)/clock/$(mode)_$(corner).log \
+		|| echo "$(mode) $(corner): stopped, $$(tail -1 $(CHECKS)/clock/$(mode)_$(corner).log)";)) \
+	grep -h '^parasitics' $(CHECKS)/clock/*.log | sort -u; \
+	exit $$status
