@@ -13,7 +13,7 @@ check_latest = $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,$(1))))
 CHECK_PLACED = $(call check_latest,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)
 CHECK_TREE = $(call check_latest,4_cts.odb 5_2_route.odb 6_final.odb)
 
-.PHONY: scan-shift reset-x clock-check FORCE
+.PHONY: scan-shift reset-x clock-check vt-share FORCE
 
 # cell models
 # The kit models RVT alone. The LVT and SLVT copies differ only in name, and flop and latch
@@ -102,4 +102,20 @@ clock-check: scripts/clock_tree.tcl
 	$(foreach mode,func shift,$(foreach corner,SS FF TT,grep -q '^parasitics' $(CHECKS)/clock/$(mode)_$(corner).log \
 		|| echo "$(mode) $(corner): stopped, $$(tail -1 $(CHECKS)/clock/$(mode)_$(corner).log)";)) \
 	grep -h '^parasitics' $(CHECKS)/clock/*.log | sort -u; \
+	exit $$status
+
+# Vt share
+VT_DESIGN ?= $(CHECK_PLACED)
+VT_LIMIT = 32
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(CHECK_PLATFORM)/lef/fakeram_256x64.lef
+
+vt-share: scripts/vt_share.tcl
+	@test -n "$(VT_DESIGN)" || { echo "vt-share: no placed or routed database in $(CHECK_RESULTS)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@CHECK_DESIGN=$(VT_DESIGN) CHECK_LEFS='$(CHECK_LEFS)' CHECK_LIMIT=$(VT_LIMIT) \
+		$(CHECK_PNR) scripts/vt_share.tcl > $(CHECKS)/vt_share.log 2>&1; \
+	status=$$?; \
+	grep '^vt-share' $(CHECKS)/vt_share.log || tail -20 $(CHECKS)/vt_share.log; \
 	exit $$status
