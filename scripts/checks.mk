@@ -87,12 +87,13 @@ clock-check: scripts/clock_tree.tcl
 	@test -n "$(CLOCK_DESIGN)" || { echo "clock-check: no clock tree yet, neither 4_cts.odb nor a routed database in $(CHECK_RESULTS)"; exit 1; }
 	@echo "clock tree of $(CLOCK_DESIGN), logs in $(CHECKS)/clock"
 	@mkdir -p $(CHECKS)/clock
+	@rm -f $(CHECKS)/clock/*.spef
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF TT, \
 	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_MODE=$(mode) CHECK_SDC=constraints/$(mode).sdc CHECK_CORNER=$(corner) \
 		CHECK_LIBS='$(call check_libs,$(corner))' CHECK_CLOCKS='clk reg_clk' CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 		CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
-		CHECK_SPEF=$(CHECKS)/clock/$(mode)_$(corner).spef \
+		CHECK_SPEF=$(CHECKS)/clock/extracted.spef \
 		$(CHECK_PNR) scripts/clock_tree.tcl > $(CHECKS)/clock/$(mode)_$(corner).log 2>&1 || status=1;)) \
 	printf '%-6s %-6s %-8s %9s %7s %7s %7s %6s %-13s %6s %6s %5s  %s\n' mode corner clock registers min mean max skew \
 		macros pins slew over 'worst pin'; \

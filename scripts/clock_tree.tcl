@@ -11,11 +11,16 @@ set_propagated_clock [all_clocks]
 # parasitics
 set block [ord::get_db_block]
 set root [$block findNet [lindex $::env(CHECK_CLOCKS) 0]]
+set spef $::env(CHECK_SPEF)
 if { $root ne "NULL" && [$root getWire] ne "NULL" } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES) -allow_connection_faults
-  write_spef $::env(CHECK_SPEF)
-  read_spef $::env(CHECK_SPEF)
+  # One set of rules serves every corner, so the first session extracts for all. A short
+  # elsewhere must not hide the clock figures, and the layout checks report it.
+  if { ![file exists $spef] } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES) -allow_connection_faults
+    write_spef $spef
+  }
+  read_spef $spef
   set parasitics extracted
 } else {
   source $::env(CHECK_RC)
