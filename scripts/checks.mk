@@ -13,7 +13,16 @@ check_latest = $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,$(1))))
 CHECK_PLACED = $(call check_latest,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)
 CHECK_TREE = $(call check_latest,4_cts.odb 5_2_route.odb 6_final.odb)
 
-.PHONY: scan-shift reset-x clock-check vt-share FORCE
+.PHONY: own-checks scan-shift reset-x clock-check vt-share FORCE
+
+# Run every check, so that one miss does not hide the others.
+own-checks:
+	@failed=""; \
+	for check in scan-shift reset-x clock-check vt-share; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
 
 # cell models
 # The kit models RVT alone. The LVT and SLVT copies differ only in name, and flop and latch
