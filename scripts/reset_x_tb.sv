@@ -131,7 +131,7 @@ module reset_x_tb;
     int register_edges;
     int unknown;
     longint unsigned trace;
-    int unknown_cycles [14] = '{default: 0};
+    int unknown_cycles [14];
     int first_unknown [14];
 
     if (!$value$plusargs("order=%s", order)) begin
@@ -171,6 +171,7 @@ module reset_x_tb;
     // random values shows where four-state RTL takes an unknown condition as false.
     unknown = 0;
     trace = 0;
+    unknown_cycles = '{default: 0};
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
       for (int i = 0; i < 14; i++) begin
