@@ -1,0 +1,2 @@
+include = "signoff/cdef_search.limits.toml"
+design = "design.json"
