@@ -81,5 +81,14 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_SDC_FILE = $(FLOW_SDC)
+export TREE_SDC_FILE = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 5
+
+# global route
+# Repair runs in POST_GLOBAL_ROUTE_TCL in place of the stock one, so that the constraints are
+# read against the routed clock and the HB delay cells stay out of the setup repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# detailed route and fill
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl

@@ -94,7 +94,7 @@ clean-flow:
 
 # Stages after placement. Each restarts from the saved database of the stage before, so a
 # changed hook or setting of that stage is taken up without a new placement.
-.PHONY: cts route final gds final-def
+.PHONY: cts grt route final gds final-def eco-fix routed-picture
 
 cts: $(FLOW_RESULTS)/3_place.odb | flow-tool
 	$(FLOW_MAKE) do-cts
@@ -132,3 +132,39 @@ timing-%:
 	    grep -h "^$* " $$log; \
 	  done; \
 	done
+
+grt: $(FLOW_RESULTS)/4_cts.odb | flow-tool
+	$(FLOW_MAKE) do-5_1_grt
+
+# global route, detailed route and fill
+route: $(FLOW_RESULTS)/4_cts.odb | flow-tool
+	$(FLOW_MAKE) do-route
+
+# final report with extraction, netlist and DEF, then the GDS merge
+final gds: $(FLOW_RESULTS)/5_route.odb | flow-tool
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+routed-picture: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(FLOW_PICTURES)/layout.png \
+	openroad -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+
+# An ECO round on the routed database for the setup or hold ends that still miss. It writes
+# 5_route_eco.odb and takes its place as 5_route.odb, so that make final streams it.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= $(call flow_setting,HOLD_SLACK_MARGIN)
+
+eco-fix: $(FLOW_RESULTS)/5_route.odb | flow-tool
+	@$(FLOW_TIMING_ENV) FLOW_DESIGN=$< FLOW_MODE_SDC=$(FLOW_SDC) \
+	FLOW_SLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" \
+	FLOW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_ECO_DESIGN=$(FLOW_RESULTS)/5_route_eco.odb \
+	FLOW_ECO_SDC=$(FLOW_RESULTS)/5_route_eco.sdc \
+	$(FLOW_RUN) $(CURDIR)/flow/eco.tcl > $(FLOW_RESULTS)/eco.log 2>&1 || { tail -20 $(FLOW_RESULTS)/eco.log; exit 1; }
+	@grep -E "^ECO|worst slack|violations are left" $(FLOW_RESULTS)/eco.log
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_before_eco.odb
+	cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
+final-def: $(FLOW_RESULTS)/6_final.odb | flow-tool
+	FLOW_DESIGN=$< FLOW_DEF=$(FLOW_RESULTS)/6_final.def $(FLOW_RUN) $(CURDIR)/flow/write_def.tcl

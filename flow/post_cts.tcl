@@ -189,7 +189,7 @@ while { 1 } {
 # Port delays count from the mean arrival at the registers, which the tree has just set, so
 # the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(CTS_SDC_FILE)
+read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

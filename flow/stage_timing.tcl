@@ -157,8 +157,20 @@ if { $mode eq "func" && $corner eq "slow" } {
       }
     }
   }
-  set line [format "%s cells: %d cells, %.1f um2, macros %.1f um2, SLVT %.1f%%, %d tap and fill cells" \
-    $label $count $cells $macros [expr { 100.0 * $slvt / $count }] $physical]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr { $rows + double([$box dx]) * [$box dy] / ($dbu * $dbu) }]
+  }
+  set filled 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      set filled [expr { $filled + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
+    }
+  }
+  set line [format "%s cells: %d cells, %.1f um2, macros %.1f um2, SLVT %.1f%%, %d tap and fill cells, rows %.2f%% covered" \
+    $label $count $cells $macros [expr { 100.0 * $slvt / $count }] $physical [expr { 100.0 * $filled / $rows }]]
   puts $line
   puts $summary $line
 }
