@@ -1,6 +1,10 @@
 # clock wires on the tree's own layer
 set_wire_rc -clock -layer M5
 
+# The tree is held to 45 ps at every pin at the slow corner, under the 60 ps that the
+# clock check allows at each corner, with room for the routed wires and the kit update.
+set_max_transition 45 -clock_path [all_clocks]
+
 # The tree builder would give the memories a macro tree of their own, clocked well ahead of
 # the registers that feed them, and their inputs would then need many hold buffers. Their
 # clock pins leave the clock here, and post_cts.tcl hangs them on the register tree.

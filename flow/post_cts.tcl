@@ -50,17 +50,20 @@ proc iterm_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Clock gates are sequential cells too, and a net that only reaches gates is no leaf.
+# Clock gates and memories are sequential cells too, and a net that only reaches them is no
+# leaf.
 set ::flops {}
 foreach cell [all_registers -edge_triggered -cells] {
-  dict set ::flops [get_full_name $cell] 1
+  if { ![[[ord::get_db_block] findInst [get_full_name $cell]] isBlock] } {
+    dict set ::flops [get_full_name $cell] 1
+  }
 }
 
 # memories on the register tree
 # Each memory gets a copy of the leaf buffer nearest its clock pin, on that buffer's input
 # net, so it sees the registers' latency. The pin is 25 fF, too much to add to a leaf net.
-# The copy stands at the pin and the legalizer moves it into the channel, so the long wire
-# is on its input, where the load is light.
+# The copy stands halfway between the leaf buffer and the pin, which splits the new wire
+# between the upper net and the memory's own, and keeps the slew of both under the limit.
 set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name clock_name net_name
@@ -99,7 +102,8 @@ foreach entry $::memory_clock_pins {
     }
   }
   $memory_pin connect $net
-  $buffer setLocation $memory_x $memory_y
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation [expr { ($memory_x + $leaf_x) / 2 }] [expr { ($memory_y + $leaf_y) / 2 }]
   $buffer setPlacementStatus PLACED
   puts [format "Memory clock: %s/%s from a copy of %s, %.1f um away, on %s" $inst_name $pin_name \
     [$leaf_buffer getName] [expr { double($nearest_distance) / $dbu }] [$input_net getName]]
