@@ -167,4 +167,4 @@ eco-fix: $(FLOW_RESULTS)/5_route.odb | flow-tool
 	cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 final-def: $(FLOW_RESULTS)/6_final.odb | flow-tool
-	FLOW_DESIGN=$< FLOW_DEF=$(FLOW_RESULTS)/6_final.def $(FLOW_RUN) $(CURDIR)/flow/write_def.tcl
+	FLOW_DESIGN=$< FLOW_DEF=$(FLOW_RESULTS)/6_final.def $(FLOW_RUN) $(CURDIR)/flow/final_def.tcl
