@@ -16,8 +16,6 @@ switch $::env(FLOW_PARASITICS) {
     estimate_parasitics -placement
   }
   global_routing {
-    source $::env(FLOW_FASTROUTE)
-    global_route -allow_congestion
     estimate_parasitics -global_routing
   }
   extraction {
@@ -130,6 +128,33 @@ foreach clock {clk reg_clk} {
     $label $clock [llength $values] $ideal $untreed [tcl::mathfunc::min {*}$values] \
     [tcl::mathfunc::max {*}$values] $mean [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }] \
     [tcl::mathfunc::max {*}$slews] $worst_offset $port_count $bar $worst_register]
+  puts $line
+  puts $summary $line
+}
+
+# overflow of the saved global route against the derated capacity of its gcells
+if { $::env(FLOW_PARASITICS) eq "global_routing" && $mode eq "func" && $corner eq "slow" } {
+  set grid [$block getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set overflow 0.0
+  set crowded 0
+  set tech [$block getTech]
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  for { set level $lowest } { $level <= $highest } { incr level } {
+    set layer [$tech findRoutingLayer $level]
+    for { set i 0 } { $i < $columns } { incr i } {
+      for { set j 0 } { $j < $rows } { incr j } {
+        set excess [expr { [$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j] }]
+        if { $excess > 0 } {
+          set overflow [expr { $overflow + $excess }]
+          incr crowded
+        }
+      }
+    }
+  }
+  set line [format "%s overflow: %.0f tracks in %d gcells" $label $overflow $crowded]
   puts $line
   puts $summary $line
 }
