@@ -4,3 +4,8 @@ placement-02-scan-enable,detailed placement,-,-,-,-,-,-
 placement-03-grid,detailed placement,-,-,-,-,-,-
 placement-04-trial,detailed placement,-46.1 ps,-3715.5 ps,17.8 ps,4 tracks in 4 gcells,-,7050.6 um2 cells and 15449.3 um2 macros
 placement-05-rtl,detailed placement,20.7 ps,0 ps,27.0 ps,34 tracks in 33 gcells,-,7612.0 um2 cells and 15449.3 um2 macros
+route-01-clock-tree,clock tree,16.8 ps,0 ps,5.1 ps,-,-,7824.6 um2 cells and 15449.3 um2 macros
+route-02-global-route,global route,17.3 ps,0 ps,8.6 ps,27 tracks in 27 gcells over the derated capacity and none over the full,-,7945.1 um2 cells and 15449.3 um2 macros
+route-03-memory-abutment,detailed route (final report stopped),-,-,-,-,10 router violations,7945.1 um2 cells and 15449.3 um2 macros
+route-04-clock-slew,detailed route on the trial floorplan,32.4 ps,0 ps,6.1 ps,29 tracks in 29 gcells over the derated capacity and none over the full,0 router violations,8010.8 um2 cells and 15449.3 um2 macros
+route-05-trial-floorplan,GDS and final DEF on the trial floorplan,32.4 ps,0 ps,6.1 ps,29 tracks in 29 gcells over the derated capacity and none over the full,0 router violations,8010.8 um2 cells and 15449.3 um2 macros
