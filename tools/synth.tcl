@@ -38,8 +38,8 @@ set_layout_estimate -port_buffer BUFx4_ASAP7_75t_L -figures {latency 0}
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
-# high effort took 6% off the cells of the early top and halved its SLVT share, in four times the time
-synthesize -effort high -stages $out/stages
+# on the first whole RTL, max effort met the clock by the estimate where high missed it by 104 ps, in a minute
+synthesize -effort max -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
