@@ -74,6 +74,15 @@ the 5,558 taps stay. Signals use M2 to M7 only, and the router left no violation
 share is 11.68% by the project's Vt check. The final report wrote the netlist, the DEF, the
 extracted parasitics and the merged GDS (88 MB). ``make final-def`` writes the same DEF.
 
+Sign-off timing
+---------------
+
+Sign-off's timing and clock checks (``--only slack,clocks``, 8 minutes) passed on the final
+DEF of this run with its own extraction: setup +37.5 ps at SS, hold +6.0 ps at FF, the port
+registers at most 12.9 ps from the mean arrival, a skew of 45.2 ps over all clock pins, and
+24.0 ps of clock-pin slew at TT. The stage reports above read 5.1 ps less setup and 0.1 ps
+more hold.
+
 ECO stage
 ---------
 
@@ -86,7 +95,6 @@ aside.
 Not checked
 -----------
 
-The KLayout deck of the flow, sign-off's own extraction and timing, IR drop from the bump
-feed (the final report's drop analysis feeds the grid in its own way and read 5.6%, which
-says nothing about the 3% limit), power, and the committed floorplan, which does not route
-clean (route 03).
+The KLayout deck of the flow, the rest of sign-off, IR drop from the bump feed (the final
+report's drop analysis feeds the grid in its own way and read 5.6%, which says nothing about
+the 3% limit), power, and the committed floorplan, which does not route clean (route 03).
