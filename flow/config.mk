@@ -75,8 +75,8 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# BUFx12 buffers in LVT, balanced across both clocks with a bound on skew; timing repair
-# follows in POST_CTS_TCL, once the constraints have been read against the built tree.
+# The trees are built of BUFx12 in LVT with a bound on skew. Timing repair follows in
+# POST_CTS_TCL, once the constraints have been read against the built tree.
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

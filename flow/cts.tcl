@@ -5,9 +5,9 @@ set_wire_rc -clock -layer M5
 # clock check allows at each corner, with room for the routed wires and the kit update.
 set_max_transition 45 -clock_path [all_clocks]
 
-# The tree builder would give the memories a macro tree of their own, clocked well ahead of
-# the registers that feed them, and their inputs would then need many hold buffers. Their
-# clock pins leave the clock here, and post_cts.tcl hangs them on the register tree.
+# Left on the clock while the tree is built, the memories' 25 fF clock pins add about 45 ps
+# to the insertion delay of the whole tree. Their clock pins leave the clock here, and
+# post_cts.tcl hangs them on the register tree.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach clock [all_clocks] {
