@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

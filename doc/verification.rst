@@ -1,0 +1,228 @@
+Verification
+============
+
+The CDEF strength search engine is verified against a reference model written in SystemVerilog from the
+CDEF Strength Search Engine Specification (section Function), the CDEF Strength Search Engine Interface and
+the CDEF filter and direction search of the AV1 specification (section 7.15). The model predicts every beat
+of the result stream and the value of every register. A self-checking testbench drives the ports of
+``cdef_search``, rebuilds each superblock from the beats that the engine accepted, and compares each result
+beat with the model's.
+
+
+Reference model
+---------------
+
+``model/cdef_model_pkg.sv`` is one package of functions and classes, with no DPI, so that any SystemVerilog
+testbench can import it. It imports ``cdef_pkg`` for the descriptor, strength pair and configuration types.
+
+======================  ===============================================================================
+Part                    Contents
+======================  ===============================================================================
+``find_direction``      Line sums, the eight costs, the best direction (first of the largest) and the
+                        variance of one 8x8 luma block
+``variance_class``      The 4-bit class of a variance, and ``adjust_strength`` for the luma primary
+                        strength
+``filter_pixel``        One pixel of the CDEF filter from its 5x5 neighbourhood and availability:
+                        primary and secondary taps, constrain with damping, rounding, and the clamp range
+                        that starts at the centre pixel
+``cdef_superblock``     The deblocked planes with their 2-pixel border, the source planes and the
+                        descriptor; tap availability from the edge flags and valid size; packing to and
+                        from stream beats
+``score_plane``         Block errors and the total of one plane for one strength pair; skipped and
+                        unscored blocks read 0
+``search``              Band, short list, luma grid, chroma grid, refinement and best pairs of one
+                        superblock, returned as ``cdef_search_result``, which gives the result beats
+``cdef_registers``      The register file: reads, writes with strobes and clamping, SLVERR while commit
+                        is set, W1C, and the status fields that the core owns
+``cdef_core``           The shadow set, the copy at a frame start, wait_commit with drop counting, and
+                        the pairing of deblocked and source parts by sequence number
+======================  ===============================================================================
+
+Model cases
+~~~~~~~~~~~
+
+The model is checked on its own before it judges the design. ``tests/cases/`` holds text files of inputs and
+expected values. Every expected value was derived by hand from the rules of the specification. The
+direction costs of the larger block patterns were summed by a separate calculation written from the same
+formulas, never by the model. ``tests/model_cases_tb.sv`` reads the files,
+runs the model on each case and fails on any mismatch (``make model-cases``, 347 checks). With the DR6
+expected value changed to the faulty 510 it failed with two mismatches and exit status 1.
+
+==================  ===========================================================================================
+File                Cases
+==================  ===========================================================================================
+``filter.txt``      DR6 (chroma, damping 3, strengths 1 and 1, centre 500, taps 510, source 503 gives 503);
+                    luma primary strength for variance classes 0, 1 and 13; rounding of a negative sum and of
+                    a sum of -8; overshoot clamped to the highest tap; unavailable taps left out of the clamp
+                    range; primary taps of each of the eight directions; secondary taps of directions 1 and 6;
+                    primary tap weights 4 2 and 3 3; variance classes at every boundary; adjusted strengths
+``direction.txt``   A flat block, edges along each of the eight directions, a checkerboard that ties
+                    directions 0 and 4, weak, strong and full-range edges (classes 1, 8 and 13), and a single
+                    outlier
+``superblock.txt``  Interior superblock whose border taps are used (DR11); each frame edge alone and all four;
+                    a 40-pixel-wide superblock at the right edge; a 48-line superblock at the bottom edge with
+                    its block errors and total (DR1), and the same without the edge flag; the chroma clamp
+                    against taps below the frame; the luma primary strength set by the block's variance class
+``stream.txt``      A full result stream from isolated outliers: skipped block, band on a threshold, four luma,
+                    four chroma and four refinement candidates with an improvement in the last pass; a chroma
+                    tie; variance statistic and short list, on and below the threshold; quantizers below, on
+                    and above each threshold; refinement order around an interior pair, from a corner pair,
+                    and refinement that ends because every neighbour was scored
+``registers.txt``   Reset values, clamping and byte strobes, ignored address bits 1:0, unmapped and read-only
+                    addresses, SLVERR while commit is set, the copy at a frame start, drops after a core reset
+                    until a commit at a frame start, a register reset that leaves the core state, and pairing
+                    with the part that is behind discarded, across the wrap of the sequence number
+==================  ===========================================================================================
+
+
+Testbench
+---------
+
+``tb/cdef_search_tb.sv`` (top ``cdef_search_tb``, with the runs in ``tb/cdef_search_tests.svh``) holds one
+``cdef_search`` instance named ``dut`` with default parameters. It needs no DPI and writes no file.
+
+The clock period comes from ``+period_ns`` (0.909 ns). ``reg_clk`` has exactly twice the period and rises with
+every other rising edge of ``clk``. The bench drives its inputs only at falling edges of ``clk``. It judges a
+rising edge from its own inputs as they stand and from the outputs sampled at the falling edge before, so no
+check depends on the order in which the simulator runs processes at a clock edge.
+
+Stimulus
+~~~~~~~~
+
+Superblock images are drawn per 8x8 block as oriented waves of random direction, period and amplitude on a
+random base level. The source image is the clean wave and the deblocked image adds uniform noise, so that the
+best direction and the best strength differ from block to block. Two knobs set the noise and the amplitude,
+from flat to strongly textured. Border pixels continue the pattern, and padding pixels are random. Outside the
+frame the runs put extreme values (0 or 1023), which must have no effect.
+
+The stream drivers send a descriptor and the pixel beats of each superblock, with random gaps where a run asks
+for them. Other drivers send malformed superblocks: a spurious last, a short or a long part, stray pixel beats,
+a descriptor in mid-part and a descriptor with last. ``res_ready`` stalls at random where a run asks for it.
+The AXI4-Lite driver sends address and data together or in either order, and stalls ``bready`` and ``rready``.
+
+Checks
+~~~~~~
+
+=====================  ======================================================================================
+Check                  Rule
+=====================  ======================================================================================
+Result stream          Every beat equals the model's, with ``res_first`` on the header and ``res_last`` on
+                       the final beat only. A mismatch stops the run with the superblock's sequence number,
+                       the beat index, and both beats decoded by field.
+Superblock accounting  Each accepted deblocked and source part is rebuilt from the accepted beats and paired
+                       as the interface states (beat count errors, drops to the next descriptor, discard of
+                       the part that is behind). Each pair is scored, or dropped while wait_commit is set.
+                       No result may arrive that the model does not expect, and none may be missing at the
+                       end of a run.
+Registers              Every read is compared with the register model, and every write response with the
+                       model's (OKAY or SLVERR). STATUS, COUNT, ERROR and CTRL are compared when the
+                       engine is idle.
+Stream protocol        A stalled result beat keeps its value until taken, unless a core reset clears it.
+AXI4-Lite protocol     A stalled response keeps its value. No response arrives without a request, and
+                       RRESP is always OKAY.
+Resets                 After an edge that sampled ``rst_n`` low, ``dbk_ready``, ``src_ready`` and
+                       ``res_valid`` are low. After an edge that sampled ``reg_rst_n`` low, every AXI4-Lite
+                       ready and valid is low. A beat or request offered on the edge that first samples a
+                       reset is not counted as accepted.
+Watchdog               Each run has a cycle limit, and stops with ``BENCH FAIL`` when it is reached.
+=====================  ======================================================================================
+
+The run prints ``BENCH PASS`` as its last line when every check held. ``+trace`` prints part completions,
+superblock starts, results and register writes.
+
+Start of a superblock
+~~~~~~~~~~~~~~~~~~~~~
+
+The core samples enable and commit when it takes a full buffer set, an edge that the ports do not show. The
+model takes a superblock when both its parts are complete and enable is set. The runs therefore change
+enable, commit or the pending set only where no complete superblock waits to start, or they hold the model's
+start until the engine has answered (the commit run). A run that breaks this rule would fail with a result
+computed from the wrong set, never pass wrongly.
+
+
+Runs
+----
+
+Each run is selected by its plusargs. All twelve together simulate about 353,000 ``clk`` cycles in 3.4 s of
+processor time, against the 40 s that sign-off allows. The workload run gives 11,310 cycles per superblock
+against the goal of 17,900.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=workload``
+     - Four superblocks back to back, every block coded, 8 luma and 4 chroma candidates and 4 refinement
+       passes, with no gap and no back-pressure. Fails unless each result ran all 4 refinement passes.
+       Prints ``FIGURE sb_cycles N``, the largest interval between the last result beats of consecutive
+       superblocks. It is also the activity run for power.
+     - Throughput goal, power activity
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Three frames of three superblocks with random sets committed at each frame start, random sizes,
+       edges, skip masks, quantizers and images, random gaps on both pixel streams, valid withdrawn before
+       a transfer, random values in every ignored bit, and stalls on the result stream and on the write and
+       read responses
+     - DR1, DR5, DR7 at random
+   * - ``+test=frame_edges``
+     - Superblocks at each frame corner, 48-line and 40- and 8-pixel-wide superblocks at the frame edge,
+       skip masks on in-frame rows only, extreme pixels beyond the frame, an interior superblock whose border
+       differs strongly from its inside, and an interior superblock of valid width 48 without an edge flag
+     - DR1, DR11
+   * - ``+test=qbands``
+     - A different number of luma and chroma candidates in each band, quantizers 0, 39, 40, 119, 120, 199, 200
+       and 255 against thresholds 40, 120 and 200, flat superblocks that take the short list, then three
+       equal thresholds that leave bands 1 and 2 empty
+     - DR7
+   * - ``+test=clamp_centre``
+     - A flat area of 510 with outlying centre pixels of 500 (source 503), chroma pair 1 and 1 at damping 3,
+       then outliers above the area
+     - DR6
+   * - ``+test=registers``
+     - Reset values, random writes with random byte strobes and clamping, ignored address bits, unmapped and
+       read-only addresses, each order of address and data, a read and a write to one address at eight
+       relative offsets, SLVERR on the pending set while commit is set, the copy at a frame start, and the
+       three ERROR bits set by stream errors and cleared one at a time
+     - DR15, register map
+   * - ``+test=commit``
+     - A set written and committed while a superblock runs, refused writes while commit is set, a superblock
+       without a frame start that keeps the old set, writes repeated across the edge at which the copy clears
+       commit (the first OKAY must follow the copy), and a set committed while a frame-start superblock waits
+       behind a running one
+     - DR5, DR15
+   * - ``+test=stream_errors``
+     - A spurious ``dbk_last`` at beat 300, a short deblocked part, a long source part, stray pixel beats, a
+       descriptor in mid-part, a descriptor with last, a short source part, and a core reset while the
+       deblocked stream is one superblock ahead of the source stream
+     - DR3
+   * - ``+test=reset_core``
+     - A core reset while a result is half sent under back-pressure, with beats offered on both pixel streams
+       at the edge that first samples the reset and in the first cycle after release; drops until a
+       frame-start superblock with a new commit, with COUNT and STATUS; SLVERR while the new commit is
+       pending; a reset at a superblock boundary while the next descriptor is held off
+     - DR2, DR12, DR13, DR16
+   * - ``+test=reset_reg``
+     - A register reset while a superblock runs and the next waits, with a read and then a write offered on
+       the edge that first samples the reset and a read in the first cycle after release. The running
+       superblock finishes and the next does not start until software enables the engine again.
+     - DR2
+   * - ``+test=reset_both +verilator+rand+reset+2``
+     - From a random start state, both resets together at their minimum lengths (``rst_n`` low for 4 ``clk``
+       edges, ``reg_rst_n`` for 3 ``reg_clk`` edges), each alone in mid-superblock, both together in
+       mid-superblock, and each reset at each of the first 12 ``clk`` cycles of a write of enable and commit
+     - DR4
+
+
+Not covered
+-----------
+
+- Only ``LANES`` = 6 is simulated, since sign-off runs the testbench with the default parameters.
+- ``scan_en`` is held at 0, so the clock gates' test enable and the scan ports are not exercised here.
+- The start edge of a superblock is not visible, so a commit, enable change or register reset at that exact
+  edge is not aimed at. The commit run reaches the copy edge only through repeated writes.
+- A core reset during a copy, a register reset while commit is 1, and an ERROR clear at the edge of a new
+  error of the same kind (rows of the interface's table of requests that meet) are not tested.
+- Sequence numbers exactly 2^15 apart, where each part counts as behind the other, are not sent.
+- Throughput is measured for the worst case only, and power activity comes from the workload run alone.
