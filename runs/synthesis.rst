@@ -13,17 +13,13 @@ design. The memory views are typical-only, so every figure that rests on them is
 Effort
 ------
 
-The first synthesis of the whole RTL at high effort missed the core clock::
-
-   Note: [FLOW-040] 50962 cells, 10142 of them registers, area 21652.6; the clock of 909 ps is missed by 104 ps
-   Path from u_reader.win_pair[1]$_DFF_P_/QN to g_lane[1].u_lane.s1_magnitude[6][9]$_DFF_P_/D: ... slack -104.298
-
-The three latest paths ran from the window registers into the lanes and the direction search, and
-inside a lane from stage 2 to the weighted sum of stage 3. Barring the full adder cell FAx1 made
-it worse. Max effort built the design again and kept a better build, which met the clock with
-fewer cells, so the synthesis script now runs at max effort::
-
-   Note: [FLOW-047] cdef_search: the build of effort 4 goal balanced stands; effort 3 goal balanced rates 21.8% worse
+The first synthesis of the whole RTL at high effort missed the core clock by 104 ps, on 50,962
+cells of which 10,142 were registers. The three latest paths ran from the window registers into
+the lanes and the direction search, and inside a lane from stage 2 to the weighted sum of stage 3.
+The worst ended at ``g_lane[1].u_lane.s1_magnitude[6][9]``, launched by ``u_reader.win_pair[1]``.
+Barring the full adder cell FAx1 made it worse. Max effort builds the design at high and medium
+effort too and keeps the best, and here its own build rated 21.8% better than the high-effort one.
+It met the clock with fewer cells, so the synthesis script now runs at max effort.
 
 ===========================  ===========  ===============  =========  ==========  ========
 Setting (LANES = 6)          Logic cells  Cell area (um2)  SLVT (%)   Slack (ps)  Run time
@@ -53,21 +49,24 @@ A lane adds about 4,100 logic cells on average (3,500 to 4,700 between neighbour
 490 flops. LANES = 6 comes nearest 50,000
 logic cells (574 over) and is the value that the RTL already sets. The memory area is
 15,135.4 um2 at every value. At LANES = 7 max effort's own build rated worse than the high-effort
-build that it kept, which missed the clock in the lanes::
-
-   Path from g_lane[0].u_lane.s1_magnitude[10][9]$_DFF_P_/QN to g_lane[0].u_lane.s2_negative_group[2][4]$_DFF_P_/D: ... slack -89.520
+build that it kept, which missed the clock by 89.5 ps in the lanes, from
+``g_lane[0].u_lane.s1_magnitude[10][9]`` to ``g_lane[0].u_lane.s2_negative_group[2][4]``.
 
 Latest paths at LANES = 6
 -------------------------
 
 No path misses 909 ps by the estimate, but the latest ones have under 5 ps left, all in the
-filter lanes and in the bundle from the window registers into them::
+filter lanes and in the bundle from the window registers into them.
 
-   g_lane[3].u_lane.s2_negative[7] to g_lane[3].u_lane.s3_sum[10]                slack 3.486
-   g_lane[1].u_lane.s1_sec_shift[1] to g_lane[1].u_lane.s2_sec_constrained[7][3]  slack 4.140
-   g_lane[2].u_lane.s1_sec_shift[1] to g_lane[2].u_lane.s2_sec_constrained[6][2]  slack 4.516
-   u_reader.win_pair[2] to g_lane[3].u_lane.s1_magnitude[11][9]                   slack 4.557
-   axil_araddr[3] to u_regs.axil_rdata[9]                                          slack 13.465
+====================================  ========================================  ==========
+Start                                 End                                       Slack (ps)
+====================================  ========================================  ==========
+``g_lane[3].u_lane.s2_negative[7]``   ``g_lane[3].u_lane.s3_sum[10]``           3.5
+``g_lane[1].u_lane.s1_sec_shift[1]``  ``g_lane[1].u_lane.s2_sec_constrained``   4.1
+``g_lane[2].u_lane.s1_sec_shift[1]``  ``g_lane[2].u_lane.s2_sec_constrained``   4.5
+``u_reader.win_pair[2]``              ``g_lane[3].u_lane.s1_magnitude[11][9]``  4.6
+``axil_araddr[3]``                    ``u_regs.axil_rdata[9]``                  13.5
+====================================  ========================================  ==========
 
 The stage 3 path runs through seventeen cells, most of them full adders and XOR gates. ``s1_sec_shift`` drives 32
 pins and ``win_pair`` the tap selection of every lane, so both lean on buffering in layout.
@@ -77,19 +76,16 @@ Under ideal clocks with wires by fan-out alone, before any buffering, the worst 
 Equivalence
 -----------
 
-``make equiv`` proved the LANES = 6 netlist equal to the RTL in about 30 s::
-
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one), assuming inputs held at
-   constants: scan_en=0; ... control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 12
-
-The twelve memories are compared at their pins. ``scan_out`` is taken off both designs, so that the
+``make equiv`` proved the LANES = 6 netlist equal to the RTL in about 30 s, with registers
+matched freely rather than one to one and ``scan_en`` held at 0. Glitches on clocks and resets
+are not looked for, because the design has two clocks. The twelve memories are compared at their
+pins. ``scan_out`` is taken off both designs, so that the
 same job serves the stitched netlists of the layout flow. A copy of the netlist with one NAND2
 replaced by a NOR2 failed the check (exit 2, no relation found, with that gate named as the
 suspect), and make stopped.
 
 The reference names unknown values at ``tap_pixel`` and ``tap_avail`` 4 to 7 of every lane and at
-an index and a constant in the top. The job takes them as free (``golden_x: free``), so the
-netlist had to agree whatever they hold.
+an index and a constant in the top. The job requires the netlist to agree whatever they hold.
 
 Constraints
 -----------
@@ -104,5 +100,5 @@ Not checked
 -----------
 
 Hold is not timed at synthesis, and the netlists of LANES other than 6 were not put through the
-equivalence check. The warning OUT-012 on the four instantiated ICGx1 clock gates is expected,
-since clock gate cells are barred from inference only.
+equivalence check. Synthesis warns that the four instantiated ICGx1 clock gates are barred cells,
+which is expected, since clock gate cells are barred from inference only.
