@@ -423,6 +423,63 @@ if { $scan_flops == 0 || $on_chains != $scan_flops } {
   pass "$chains scan chains of $lengths flops"
 }
 
+# macros: inside the core, on the grid, apart
+set before $failures
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] isBlock] }] 1]
+set macros [lmap pair $macros { lindex $pair 0 }]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    fail "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    fail "macro $name leaves the core"
+  }
+  if { [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 } {
+    fail "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if { [$other getName] <= $name } {
+      continue
+    }
+    set far [$other getBBox]
+    if { [$box xMin] < [$far xMax] && [$far xMin] < [$box xMax] && [$box yMin] < [$far yMax] && [$far yMin] < [$box yMax] } {
+      fail "macros $name and [$other getName] overlap"
+    }
+  }
+}
+if { [llength $macros] != 12 } {
+  fail "[llength $macros] macros, not 12"
+} elseif { $failures == $before } {
+  pass "12 macros fixed inside the core, on the grid and apart"
+}
+
+# every supply pin on its supply net
+set before $failures
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if { $type ni {POWER GROUND} } {
+      continue
+    }
+    set net [$term getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      incr unconnected
+      if { $unconnected <= 5 } {
+        fail "supply pin [$inst getName]/[[$term getMTerm] getName] is not on a [string tolower $type] net"
+      }
+    }
+  }
+}
+if { $unconnected > 5 } {
+  fail "$unconnected supply pins in all are unconnected"
+} elseif { $failures == $before } {
+  pass "every supply pin is on its supply net"
+}
+
 if { $failures > 0 } {
   puts "check_floorplan: $failures failures"
   exit 1
