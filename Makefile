@@ -61,3 +61,48 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 # the other stages keep their own targets
 -include flow/flow.mk
 -include tb/tb.mk
+-include scripts/checks.mk
+
+# sign-off
+SIGNOFF = signoff
+SIGNOFF_CORES = 8
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT = $(BUILD)/signoff
+PLACED = $(FLOW_RESULTS)/3_place
+BENCH_CHECKS = lock,design,bench,mutants
+
+.PHONY: bench equiv-placed early ci signoff
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+
+$(PLACED).v: $(PLACED).odb flow/write_netlist.tcl | flow-tool
+	FLOW_DESIGN=$< FLOW_NETLIST_OUT=$@ $(FLOW_RUN) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+		|| { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# the scan-stitched placed netlist against the RTL, scan held off
+equiv-placed: $(PLACED).v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED).v
+
+early: $(PLACED).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED).def --out $(SIGNOFF_OUT)/early
+
+# The landing checks: bench and mutants, the flow through placement with its floorplan check,
+# equivalence of the placed netlist and the early sign-off of its constraints. Each step runs
+# whatever the others gave, and the last line counts them.
+CI_STEPS = bench place check-floorplan equiv-placed early
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	test -z "$$missed" || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# every level from a clean checkout to GDS, the whole sign-off run and the own checks
+signoff: final-def own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)

@@ -6,7 +6,7 @@ CHECK_TIMEOUT = 1800
 CHECK_RESULTS = build/flow/results/asap7/cdef_search/base
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_PNR = timeout $(CHECK_TIMEOUT) $(PNR) -no_init -threads $(CHECK_THREADS) -exit
-CHECK_SIM = $(SIM) sim --threads $(CHECK_THREADS)
+CHECK_SIM = $(SIM_RUN) $(CHECK_THREADS)
 
 # latest database of the layout flow
 check_latest = $(lastword $(wildcard $(addprefix $(CHECK_RESULTS)/,$(1))))
@@ -64,7 +64,7 @@ $(CHECKS)/broken_chain.v: $(SCAN_DESIGN) tests/own/break_chain.tcl
 scan-shift: $(SCAN_NETLIST) $(CHECKS)/chains.f $(CHECK_CELLS) $(CHECK_MEMORIES) scripts/scan_shift_tb.sv
 	@test -n "$(SCAN_DESIGN)" || { echo "scan-shift: no placed or routed database in $(CHECK_RESULTS)"; exit 1; }
 	@echo "scan shift through $(SCAN_NETLIST) from $(SCAN_DESIGN), log in $(CHECKS)/scan_shift.log"
-	@timeout $(CHECK_TIMEOUT) $(CHECK_SIM) -nospecify --top scan_shift_tb -f $(CHECKS)/chains.f $(CHECK_CELLS) \
+	@timeout $(CHECK_TIMEOUT) $(CHECK_SIM) $(SIM_NO_DELAYS) $(SIM_TOP) scan_shift_tb $(SIM_LIST) $(CHECKS)/chains.f $(CHECK_CELLS) \
 		$(CHECK_MEMORIES) $(SCAN_NETLIST) scripts/scan_shift_tb.sv > $(CHECKS)/scan_shift.log 2>&1; \
 	status=$$?; \
 	grep -E '^(chain|scan shift)|FATAL' $(CHECKS)/scan_shift.log || tail -20 $(CHECKS)/scan_shift.log; \
@@ -79,7 +79,8 @@ RESET_X_ARGS ?=
 
 reset-x: $(CHECK_CELLS) $(CHECK_MEMORIES) $(RESET_X_RTL) $(RESET_X_NETLIST) scripts/reset_x_tb.sv scripts/reset_x.tcl
 	@echo "reset-x on the RTL and $(RESET_X_NETLIST), logs in $(CHECKS)/reset_x"
-	@CHECK_SIM='$(CHECK_SIM)' CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_OUT=$(CHECKS)/reset_x \
+	@CHECK_SIM='$(CHECK_SIM)' CHECK_SIM_TOP='$(SIM_TOP)' CHECK_SIM_NO_DELAYS='$(SIM_NO_DELAYS)' \
+		CHECK_SIM_RANDOM='$(SIM_RANDOM_START)' CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_OUT=$(CHECKS)/reset_x \
 		CHECK_MODELS='$(CHECK_CELLS) $(CHECK_MEMORIES)' CHECK_RTL='$(RESET_X_RTL)' CHECK_NETLIST=$(RESET_X_NETLIST) \
 		CHECK_BENCH=scripts/reset_x_tb.sv CHECK_ORDERS='$(RESET_X_ORDERS)' CHECK_SEEDS='$(RESET_X_SEEDS)' \
 		CHECK_ARGS='$(RESET_X_ARGS)' tclsh scripts/reset_x.tcl

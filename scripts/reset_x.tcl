@@ -6,9 +6,9 @@ foreach order $::env(CHECK_ORDERS) {
   lappend runs [list $order "RTL, X start" {} $::env(CHECK_RTL)]
   foreach seed $::env(CHECK_SEEDS) {
     lappend runs [list $order "RTL, random start $seed" \
-      [list --two-state=random:$seed --two-state-module cdef_search --two-state-no-assert] $::env(CHECK_RTL)]
+      [string map [list SEED $seed MODULE cdef_search] $::env(CHECK_SIM_RANDOM)] $::env(CHECK_RTL)]
   }
-  lappend runs [list $order "netlist, X start" {-nospecify} $::env(CHECK_NETLIST)]
+  lappend runs [list $order "netlist, X start" $::env(CHECK_SIM_NO_DELAYS) $::env(CHECK_NETLIST)]
 }
 
 file mkdir $::env(CHECK_OUT)
@@ -18,7 +18,7 @@ set rows {}
 foreach run $runs {
   lassign $run order start options design
   set log [file join $::env(CHECK_OUT) [string map {", " _ " " _} "$order $start"].log]
-  set command [list timeout $::env(CHECK_TIMEOUT) {*}$::env(CHECK_SIM) {*}$options --top reset_x_tb +order=$order \
+  set command [list timeout $::env(CHECK_TIMEOUT) {*}$::env(CHECK_SIM) {*}$options {*}$::env(CHECK_SIM_TOP) reset_x_tb +order=$order \
     {*}$::env(CHECK_ARGS) {*}$::env(CHECK_MODELS) {*}$design $::env(CHECK_BENCH)]
   set status [catch { exec {*}$command >& $log } message]
 

@@ -1,9 +1,26 @@
 include = "signoff/cdef_search.limits.toml"
 design = "design.json"
 
+# the register clock is divided outside from the core clock's source, edges aligned
+related_clocks = [["clk", "reg_clk"]]
+
 # the kit's memories
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
