@@ -9,3 +9,5 @@ route-02-global-route,global route,17.3 ps,0 ps,8.6 ps,27 tracks in 27 gcells ov
 route-03-memory-abutment,detailed route (final report stopped),-,-,-,-,10 router violations,7945.1 um2 cells and 15449.3 um2 macros
 route-04-clock-slew,detailed route on the trial floorplan,32.4 ps,0 ps,6.1 ps,29 tracks in 29 gcells over the derated capacity and none over the full,0 router violations,8010.8 um2 cells and 15449.3 um2 macros
 route-05-trial-floorplan,GDS and final DEF on the trial floorplan,32.4 ps,0 ps,6.1 ps,29 tracks in 29 gcells over the derated capacity and none over the full,0 router violations,8010.8 um2 cells and 15449.3 um2 macros
+route-06-synthesized-netlist,detailed route on the committed floorplan (final report stopped),20.5 ps at global route,0 ps,7.6 ps at global route,32 tracks in 32 gcells over the derated capacity and none over the full,10 router violations,7928.5 um2 cells and 15449.3 um2 macros at global route
+route-06-synthesized-netlist,GDS and final DEF on the trial floorplan,15.9 ps,0 ps,4.6 ps,25 tracks in 25 gcells over the derated capacity and none over the full,0 router violations,7903.0 um2 cells and 15449.3 um2 macros
