@@ -80,4 +80,6 @@ reads 12.96% SLVT. Hold buffers from the tree and global-route repairs number 3,
 routed picture (``runs/layout.png``) is of this database.
 
 Not checked: the KLayout deck of the flow, the rest of sign-off, IR drop from the bump feed
-and power.
+and power. The deck, run whole and flat on the GDS of route 05, was still in the front-end
+rules (line 186 of 561) after 46 minutes at 14 GB, and was stopped. Sign-off checks windows of
+the die instead.
