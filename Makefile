@@ -71,7 +71,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 PLACED = $(FLOW_RESULTS)/3_place
 BENCH_CHECKS = lock,design,bench,mutants
 
-.PHONY: bench equiv-placed early ci signoff
+.PHONY: bench equiv-placed early ci signoff bumps
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
@@ -106,3 +106,7 @@ ci:
 # every level from a clean checkout to GDS, the whole sign-off run and the own checks
 signoff: final-def own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+
+# feed points of the bump grid, committed for sign-off's drop analysis
+bumps: $(FLOW_RESULTS)/6_final.odb scripts/bump_sources.tcl | flow-tool
+	BUMP_DESIGN=$< BUMP_OUT=signoff/bumps.toml $(FLOW_RUN) scripts/bump_sources.tcl

@@ -42,6 +42,10 @@ export BOTTOM_PIN_LAYER = M5
 
 # memories
 export MEMORY_COLUMN_HEIGHT = 168
+# About one row between set b and set a, on the 48 nm macro grid: when they abut, a memory's
+# lowest read-data pin sits 48 nm above the lower memory's M4 obstruction, under the 72 nm
+# that wide metal needs.
+export MEMORY_SET_GAP = 0.288
 export MEMORY_CHANNEL = 14.04
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

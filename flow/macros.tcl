@@ -35,7 +35,7 @@ set width [expr { double([$pixel_master getWidth]) / $dbu }]
 set height [expr { double([$pixel_master getHeight]) / $dbu }]
 set channel $::env(MEMORY_CHANNEL)
 
-# Five two-high columns, set b below set a of the same bank. R0 has the pins on the left
+# Five two-high columns, set b below set a of the same bank, one row apart. R0 has the pins on the left
 # edge, MY on the right: C1 and C2 face channel 1, C3 and C4 channel 2, C5 the lanes.
 set columns {
   {src 0 MY}
@@ -49,7 +49,7 @@ set column 0
 foreach spec $columns {
   lassign $spec stream bank orient
   place_memory u_${stream}_b$bank $x $core_bottom $orient
-  place_memory u_${stream}_a$bank $x [expr { $core_bottom + $height }] $orient
+  place_memory u_${stream}_a$bank $x [expr { $core_bottom + $height + $::env(MEMORY_SET_GAP) }] $orient
   set x [expr { $x + $width }]
   if { $column == 0 || $column == 2 } {
     set x [expr { $x + $channel }]
@@ -60,7 +60,7 @@ set columns_right $x
 
 # Keep room in the pin channels and along the lane side for the hold buffers that the
 # memory inputs need after the clock tree.
-set column_top [expr { $core_bottom + 2 * $height }]
+set column_top [expr { $core_bottom + 2 * $height + $::env(MEMORY_SET_GAP) }]
 foreach left [list [expr { $core_left + $width }] [expr { $core_left + 3 * $width + $channel }]] {
   create_blockage -region [list $left $core_bottom [expr { $left + $channel }] $column_top] -max_density 30
 }

@@ -59,7 +59,7 @@ puts [format "Outline: die %.3f x %.3f um, notch from x %.3f y %.3f, L-shaped co
   $die_width $die_height $notch_x $notch_y $l_core [expr { 100.0 * $utilization }]]
 
 # two-high memory column with a row halo above and below
-set column_need [expr { $::env(MEMORY_COLUMN_HEIGHT) + 2.0 * $::env(MACRO_ROWS_HALO_Y) }]
+set column_need [expr { $::env(MEMORY_COLUMN_HEIGHT) + $::env(MEMORY_SET_GAP) + 2.0 * $::env(MACRO_ROWS_HALO_Y) }]
 if { $core_height < $column_need } {
   error [format "core height %.2f um is below the two-high memory column with halos (%.2f um), so the floorplan must be redrawn" \
     $core_height $column_need]

@@ -85,9 +85,10 @@ if { abs([lindex [dict get $outline die_um] 0] - $die_width) > 0.01 } {
   pass [format "starting utilization %.2f%% of %.0f um2" $utilization $l_core]
 }
 
-# memory columns: two high, set a abutting set b, pins facing alternately, left arm only
+# memory columns: two high, set a one row above set b, pins facing alternately, left arm only
 set before $failures
-set column_need [expr { [setting MEMORY_COLUMN_HEIGHT] + 2.0 * [setting MACRO_ROWS_HALO_Y] }]
+set set_gap [expr { round([setting MEMORY_SET_GAP] * $dbu) }]
+set column_need [expr { [setting MEMORY_COLUMN_HEIGHT] + [setting MEMORY_SET_GAP] + 2.0 * [setting MACRO_ROWS_HALO_Y] }]
 if { $core_height < $column_need } {
   fail [format "core height %.2f um is below the memory column's %.2f um" $core_height $column_need]
 }
@@ -115,9 +116,9 @@ set index 0
 foreach x [lsort -integer [dict keys $columns]] {
   set pair [lsort -command { apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] }} } } [dict get $columns $x]]
   lassign $pair lower upper
-  if { [llength $pair] != 2 || [[$lower getBBox] yMax] != [[$upper getBBox] yMin]
+  if { [llength $pair] != 2 || [[$upper getBBox] yMin] - [[$lower getBBox] yMax] != $set_gap
        || [regsub {_[ab]([0-9])[./].*} [$lower getName] {\1}] ne [regsub {_[ab]([0-9])[./].*} [$upper getName] {\1}] } {
-    fail "column at x [um $x] is not one bank in two abutting memories: [lmap inst $pair { $inst getName }]"
+    fail "column at x [um $x] is not one bank in two memories one row apart: [lmap inst $pair { $inst getName }]"
   } elseif { [$lower getOrient] ne [lindex $facing $index] || [$upper getOrient] ne [lindex $facing $index] } {
     fail "column [expr { $index + 1 }] is [$lower getOrient], its pins do not face its channel"
   }

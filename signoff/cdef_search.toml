@@ -1,4 +1,4 @@
-include = "signoff/cdef_search.limits.toml"
+include = ["signoff/cdef_search.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 # the register clock is divided outside from the core clock's source, edges aligned
@@ -24,3 +24,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+[files]
+synth = "build/synth/cdef_search.v"
+def = "build/flow/results/asap7/cdef_search/base/6_final.def"
+gds = "build/flow/results/asap7/cdef_search/base/6_final.gds"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rresp", "axil_bresp[0]"]
+reason = "reads always answer OKAY and writes answer OKAY or SLVERR, so these response bits never change"
