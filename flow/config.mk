@@ -93,6 +93,8 @@ export HOLD_SLACK_MARGIN = 5
 # read against the routed clock and the HB delay cells stay out of the setup repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# slew repair on global-route parasitics keeps a tenth in hand for the detailed wires
+export SLEW_MARGIN = 10
 
 # detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl

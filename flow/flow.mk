@@ -33,27 +33,52 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 flow-tool:
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command comes from tools/tools.mk"; exit 1; }
 
+# Stages are redone when the content of their inputs changes, not their dates. Each stage
+# keeps a list of its inputs' checksums (and of its settings in config.mk) that is written
+# only when it differs, and the stage's database depends on that list.
+CTS_SETTINGS = CTS_ARGS|PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|TREE_SDC_FILE|HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = SKIP_INCREMENTAL_REPAIR|POST_GLOBAL_ROUTE_TCL|SLEW_MARGIN|PRE_DETAIL_ROUTE_TCL
+FINAL_SETTINGS = PRE_FINAL_REPORT_TCL
+PLACE_HOOKS = $(addprefix flow/,common.tcl outline.tcl footprint.tcl pins.tcl macros.tcl taps.tcl pdn.tcl \
+	scan_swap.tcl scan_stitch.tcl delay_cells.tcl after_global_place.tcl release_channels.tcl \
+	scan_enable.tcl placed_repair.tcl)
+CTS_HOOKS = flow/cts.tcl flow/post_cts.tcl
+ROUTE_HOOKS = flow/post_global_route.tcl flow/pre_detail_route.tcl
+FINAL_HOOKS = flow/layer_rc.tcl
+FLOW_INPUTS_place = $(PLACE_HOOKS) $(patsubst $(CURDIR)/%,%,$(FLOW_NETLIST) $(FLOW_SDC))
+FLOW_INPUTS_cts = $(CTS_HOOKS)
+FLOW_INPUTS_route = $(ROUTE_HOOKS)
+FLOW_INPUTS_final = $(FINAL_HOOKS)
+FLOW_LINES_place = grep -v -E '^export ($(CTS_SETTINGS)|$(ROUTE_SETTINGS)|$(FINAL_SETTINGS)) ' flow/config.mk; \
+	echo 'FROZEN_OUTLINE=$(FROZEN_OUTLINE) DONT_USE=$(FLOW_DONT_USE)'
+FLOW_LINES_cts = grep -E '^export ($(CTS_SETTINGS)) ' flow/config.mk
+FLOW_LINES_route = grep -E '^export ($(ROUTE_SETTINGS)) ' flow/config.mk
+FLOW_LINES_final = grep -E '^export ($(FINAL_SETTINGS)) ' flow/config.mk
+
+$(FLOW_RESULTS)/place.inputs: $(FLOW_NETLIST) $(FLOW_SDC)
+
+$(FLOW_RESULTS)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(FLOW_INPUTS_$*) && $(FLOW_LINES_$*); } > $@.new || { rm -f $@.new; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || { echo "$*: inputs changed"; mv $@.new $@; }
+
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) | flow-tool
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb
+	cmp -s $< $@ || cp $< $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) | flow-tool
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb
+	cmp -s $< $@ || cp $< $@
 
-# a changed hook or setting redoes the floorplan and all after it
-$(FLOW_RESULTS)/settings.stamp: $(wildcard $(CURDIR)/flow/*.tcl) $(CURDIR)/flow/config.mk
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
-	touch $@
+# synthesis view, floorplan and placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/place.inputs | $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/2_*.odb $(FLOW_RESULTS)/3_*.odb
+	$(FLOW_MAKE) place
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/settings.stamp
+floorplan: $(FLOW_RESULTS)/place.inputs | $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) floorplan
 
-place: floorplan
-	$(FLOW_MAKE) place
+place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	FLOW_DESIGN=$< FLOW_DEF=$@ $(FLOW_RUN) $(CURDIR)/flow/write_def.tcl
@@ -96,8 +121,11 @@ clean-flow:
 # changed hook or setting of that stage is taken up without a new placement.
 .PHONY: cts grt route final gds final-def eco-fix routed-picture
 
-cts: $(FLOW_RESULTS)/3_place.odb | flow-tool
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/cts.inputs | flow-tool
+	rm -f $(FLOW_RESULTS)/4_*.odb
 	$(FLOW_MAKE) do-cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
 
 # timing of a stage in both modes at the slow, fast and typical corners
 corner_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*))) \
@@ -137,13 +165,19 @@ grt: $(FLOW_RESULTS)/4_cts.odb | flow-tool
 	$(FLOW_MAKE) do-5_1_grt
 
 # global route, detailed route and fill
-route: $(FLOW_RESULTS)/4_cts.odb | flow-tool
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.inputs | flow-tool
+	rm -f $(FLOW_RESULTS)/5_*.odb
 	$(FLOW_MAKE) do-route
 
+route: $(FLOW_RESULTS)/5_route.odb
+
 # final report with extraction, netlist and DEF, then the GDS merge
-final gds: $(FLOW_RESULTS)/5_route.odb | flow-tool
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/final.inputs | flow-tool
+	rm -f $(FLOW_RESULTS)/6_*.odb
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
+
+final gds: $(FLOW_RESULTS)/6_final.odb
 
 routed-picture: $(FLOW_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(FLOW_PICTURES)/layout.png \
@@ -166,5 +200,7 @@ eco-fix: $(FLOW_RESULTS)/5_route.odb | flow-tool
 	cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
-final-def: $(FLOW_RESULTS)/6_final.odb | flow-tool
-	FLOW_DESIGN=$< FLOW_DEF=$(FLOW_RESULTS)/6_final.def $(FLOW_RUN) $(CURDIR)/flow/final_def.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/final_def.tcl | flow-tool
+	FLOW_DESIGN=$< FLOW_DEF=$@ $(FLOW_RUN) $(CURDIR)/flow/final_def.tcl
+
+final-def: $(FLOW_RESULTS)/6_final.def

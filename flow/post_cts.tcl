@@ -91,7 +91,7 @@ foreach entry $::memory_clock_pins {
     }
   }
   set name memory_clock_$index
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
@@ -168,7 +168,7 @@ while { 1 } {
   }
   set previous_latency $register_latency
   set name reg_clk_delay_$stage
-  set buffer [odb::dbInst_create $block $root_master $name]
+  set buffer [odb::dbInst_create $block $root_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach iterm [$root_net getITerms] {

@@ -16,6 +16,10 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
+
+# Setup repair's rebuffering can leave a long net over the slew limit, which detailed
+# routing then makes worse; a second pass with margin takes them back under it.
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -29,7 +29,7 @@ proc pin_groups { iterms size } {
 
 proc drive_group { master name iterms } {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   set sum_x 0
   set sum_y 0

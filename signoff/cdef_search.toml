@@ -4,6 +4,10 @@ design = "design.json"
 # the register clock is divided outside from the core clock's source, edges aligned
 related_clocks = [["clk", "reg_clk"]]
 
+# the layout's results folder; -D layout=... judges another build
+[vars]
+layout = "build/flow/results/asap7/cdef_search/base"
+
 # the kit's memories
 [[macro]]
 name = "fakeram_256x128"
@@ -27,8 +31,8 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 [files]
 synth = "build/synth/cdef_search.v"
-def = "build/flow/results/asap7/cdef_search/base/6_final.def"
-gds = "build/flow/results/asap7/cdef_search/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[allow]]
 what = "constant_output"
