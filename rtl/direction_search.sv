@@ -548,10 +548,15 @@ module direction_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      blk_dir[3*result_block +: 3] <= best_direction;
-      blk_var[4*result_block +: 4] <= best_class;
+  // One register field for each block, written when its number comes up. A write through a
+  // part-select at a variable offset would do the same, but its netlist form (a shift by a
+  // signed amount) is simulated differently by Verilator.
+  for (genvar b = 0; b < 64; b++) begin : g_result
+    always_ff @(posedge clk) begin
+      if (result_valid && result_block == 6'(b)) begin
+        blk_dir[3*b +: 3] <= best_direction;
+        blk_var[4*b +: 4] <= best_class;
+      end
     end
   end
 
