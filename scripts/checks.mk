@@ -18,7 +18,7 @@ CHECK_TREE = $(call check_latest,4_cts.odb 5_2_route.odb 6_final.odb)
 # Run every check, so that one miss does not hide the others.
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-x clock-check vt-share; do \
+	for check in check-floorplan scan-shift reset-x clock-check vt-share; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
