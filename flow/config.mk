@@ -32,7 +32,9 @@ export OUTLINE_ASPECT = 1.6
 export NOTCH_WIDTH_SHARE = 0.40
 export NOTCH_HEIGHT_SHARE = 0.45
 export OUTLINE_MARGIN = 2.16
-export FROZEN_OUTLINE ?=
+# Frozen with the RTL: the die that 54% starting utilization gave on the scan netlist, with the
+# notch from the shares above. Empty derives the die again from the netlist.
+export FROZEN_OUTLINE ?= 293.328 183.330
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/footprint.tcl
 

@@ -119,7 +119,7 @@ clean-flow:
 
 # Stages after placement. Each restarts from the saved database of the stage before, so a
 # changed hook or setting of that stage is taken up without a new placement.
-.PHONY: cts grt route final gds final-def eco-fix routed-picture
+.PHONY: cts grt route final gds final-def eco-fix routed-picture views
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/cts.inputs | flow-tool
 	rm -f $(FLOW_RESULTS)/4_*.odb
@@ -204,3 +204,28 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/final_def.tcl | fl
 	FLOW_DESIGN=$< FLOW_DEF=$@ $(FLOW_RUN) $(CURDIR)/flow/final_def.tcl
 
 final-def: $(FLOW_RESULTS)/6_final.def
+
+# Hand-off views of the final layout: LEF, netlist, DEF and GDS, and for each corner the
+# extracted SPEF and a Liberty timing view. Each corner is written in a session of its own,
+# so that no view takes another corner's delays.
+FLOW_VIEWS = $(FLOW_BUILD)/views
+VIEW_CORNERS = SS FF TT
+
+$(FLOW_VIEWS)/view.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+views: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/view.sdc flow/views.tcl | flow-tool
+	@first=1; for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS) libs="$(CORNER_LIBS_slow)";; FF) libs="$(CORNER_LIBS_fast)";; *) libs="$(CORNER_LIBS_typical)";; esac; \
+	  FLOW_DESIGN=$(FLOW_RESULTS)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(FLOW_VIEWS) \
+	  FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl FLOW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  FLOW_VIEW_SDC=$(FLOW_VIEWS)/view.sdc FLOW_WRITE_SHARED=$$first \
+	  $(FLOW_RUN) $(CURDIR)/flow/views.tcl > $(FLOW_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_VIEWS)/views_$$corner.log; exit 1; }; \
+	  first=0; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/cdef_search.gds
+	cp $(FLOW_SDC) $(FLOW_VIEWS)/cdef_search_func.sdc
+	cp $(FLOW_SHIFT_SDC) $(FLOW_VIEWS)/cdef_search_shift.sdc
+	@ls $(FLOW_VIEWS)
