@@ -69,7 +69,7 @@ SIGNOFF_CORES = 8
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 PLACED = $(FLOW_RESULTS)/3_place
-BENCH_CHECKS = lock,design,bench,mutants
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: bench equiv-placed early ci signoff bumps
 
