@@ -435,6 +435,13 @@ are the estimate. The floorplan script solves the same equation with the core
 margin and the row and site grid, the final outline is fixed at RTL freeze, and
 the flow's run records state it.
 
+The RTL and the outline are frozen at commit 96d9199. The scan netlist has
+7,245.4 um2 of cells at the floorplan, and with the core margin of 2.16 um and
+the row and site grid the die is 293.328 x 183.330 um (53,776 um2), with the
+notch from x = 175.986 um and y = 100.710 um. The L-shaped core is 42,041 um2,
+so the starting utilization is 53.96%. RTL changes after the freeze need a
+reason from a report, a review or a failing test.
+
 A two-high memory column is 2 x 84 = 168 um, plus a halo above and below, so
 the estimate leaves about 10 um. The floorplan script checks the core height
 against the column and fails below it, and the plan is then redrawn.
@@ -493,8 +500,11 @@ back-to-back column pair (33 x 168 um) draws 12 mW before any logic, and at
 that feed pitch the drop scales to about 3.6%, against a limit of 3% of the
 supply on each rail (estimate, not a run). The M8 and M9 straps over the
 columns are therefore widened or added first, and the M5 to M7 connections
-into each macro's supply pins are strengthened. Power is estimated by region
-before freeze.
+into each macro's supply pins are strengthened. Over the columns M9 is 3 um
+wide on a 10 um pitch and M7 runs at half the pitch used elsewhere. On the
+routed layout at the frozen outline, sign-off's static analysis with these feed
+points gives 1.18% of drop on VDD and 1.86% on VSS, both worst at the error
+memory ``u_err_0`` (run record Sign-off 01).
 
 
 Budgets
