@@ -64,10 +64,10 @@ what = "unread_input"
 names = ["src_data[120]", "src_data[121]", "src_data[122]", "src_data[123]", "src_data[124]", "src_data[125]", "src_data[126]"]
 reason = "bits 126:120 are zero in a source pixel beat and the superblock row in a source descriptor, which the engine ignores: the deblocked descriptor gives the position"
 
-# Synthesis moves the filter lanes' registers of stages 1 to 3 across the grouping of the taps
-# and the limit compares, so that these registers have no partner of the same name and function.
-# The synthesized netlist is proved equal to the RTL by the equivalence check (make equiv), and
+# Synthesis moves the filter lanes' registers of stages 1 to 4 across the grouping of the taps,
+# the limit compares and the clamp, so that these registers have no partner of the same name and
+# function. The synthesized netlist is proved equal to the RTL by the equivalence check, and
 # sign-off's equiv check proves the final netlist equal to the synthesized one.
 [[retimed]]
-registers = ["g_lane*.u_lane.s1_negative*", "g_lane*.u_lane.s2_positive_group*", "g_lane*.u_lane.s2_negative_group*", "g_lane*.u_lane.s3_sum*", "g_lane*.u_lane.s3_positive_limit*", "g_lane*.u_lane.s3_negative_limit*"]
-reason = "synthesis moves the filter lanes' stage 1 to 3 registers over the tap grouping and the limit compares; the synthesized netlist is proved equal to the RTL"
+registers = ["g_lane*.u_lane.s1_negative*", "g_lane*.u_lane.s2_negative*", "g_lane*.u_lane.s2_positive_group*", "g_lane*.u_lane.s3_sum*", "g_lane*.u_lane.s3_positive_limit*", "g_lane*.u_lane.s3_negative_limit*", "g_lane*.u_lane.s4_clamped*", "g_lane*.u_lane.s4_negative*"]
+reason = "synthesis moves the filter lanes' stage 1 to 4 registers over the tap grouping, the limit compares and the clamp; the synthesized netlist is proved equal to the RTL"
