@@ -58,6 +58,9 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 	@echo "equivalence of $(EQUIV_NETLIST) to the RTL, log in $(SYNTH_OUT)/equiv/"
 	@$(EQUIV) out=$(SYNTH_OUT) netlist=$(EQUIV_NETLIST) libs='$(SLOW_LIBS)' rtl='$(RTL_FILES)' lanes=$(LANES)
 
+# the layout flow names the netlist by its full path
+$(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v
+
 # the other stages keep their own targets
 -include flow/flow.mk
 -include tb/tb.mk
@@ -87,18 +90,25 @@ equiv-placed: $(PLACED).v
 early: $(PLACED).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED).def --out $(SIGNOFF_OUT)/early
 
-# The landing checks: bench and mutants, the flow through placement with its floorplan check,
-# equivalence of the placed netlist and the early sign-off of its constraints. Each step runs
-# whatever the others gave, and the last line counts them.
-CI_STEPS = bench place check-floorplan equiv-placed early
+# The landing checks: bench, coverage and mutants, and beside them the flow through placement
+# with its floorplan check, equivalence of the placed netlist and the early sign-off of its
+# constraints. Each step runs whatever the others gave, and the last line counts them.
+CI_FLOW_STEPS = place check-floorplan equiv-placed early
 
 ci:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(BUILD)
+	@( $(MAKE) --no-print-directory bench > $(BUILD)/ci_bench.log 2>&1; echo $$? > $(BUILD)/ci_bench.status ) & \
+	passed=0; failed=0; missed=""; \
+	for step in $(CI_FLOW_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
+	wait; \
+	echo "== bench"; \
+	cat $(BUILD)/ci_bench.log; \
+	if [ "$$(cat $(BUILD)/ci_bench.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); missed="$$missed bench"; fi; \
 	test -z "$$missed" || echo "failed steps:$$missed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
