@@ -11,3 +11,5 @@ route-04-clock-slew,detailed route on the trial floorplan,32.4 ps,0 ps,6.1 ps,29
 route-05-trial-floorplan,GDS and final DEF on the trial floorplan,32.4 ps,0 ps,6.1 ps,29 tracks in 29 gcells over the derated capacity and none over the full,0 router violations,8010.8 um2 cells and 15449.3 um2 macros
 route-06-synthesized-netlist,detailed route on the committed floorplan (final report stopped),20.5 ps at global route,0 ps,7.6 ps at global route,32 tracks in 32 gcells over the derated capacity and none over the full,10 router violations,7928.5 um2 cells and 15449.3 um2 macros at global route
 route-06-synthesized-netlist,GDS and final DEF on the trial floorplan,15.9 ps,0 ps,4.6 ps,25 tracks in 25 gcells over the derated capacity and none over the full,0 router violations,7903.0 um2 cells and 15449.3 um2 macros
+signoff-01-first-run,GDS and whole sign-off (commit 514e7e4),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
+signoff-01-frozen-outline,GDS and whole sign-off (commit 96d9199),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
