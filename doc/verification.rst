@@ -215,6 +215,55 @@ against the goal of 17,900.
      - DR4
 
 
+Mutants
+-------
+
+Sign-off's mutants check runs the twelve runs on a netlist of the RTL with one drawn fault switched on at a
+time, and a mutant is caught when some run fails. The bench reaches the design through its ports only, since
+sign-off's design check refuses a ``bind`` or a hierarchical name into ``dut``. A fault that changes no port
+therefore survives every run.
+
+The run ``signoff run signoff/cdef_search.toml -j 6 --only lock,design,bench,mutants --out
+build/signoff/mutants-tb`` caught 27 of the 30 mutants drawn from the whole design (90 %, at least 85) and 18
+of the 20 drawn from the control logic (90 %, at least 70). One more was set aside by sign-off's rule. The
+draw was the one that had left six survivors before the third superblock of the clamp_centre run was added.
+The table gives each of those six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - ``filter_lane.sv:203``, lane 5, bit 5 of a negative clamp group lost where its first tap sets it
+     - Caught by clamp_centre. Its third superblock, on a new set with damping 6 and pairs of secondary
+       strength 16, holds single taps 32 to 34 off a flat area of 510, one in each 5x5 window. One tap
+       alone then sets the clamp limit of its side, in every tap position and every lane.
+   * - ``sram_256x64.sv:10``, write enable of error memory 1 stuck at 1
+     - Survives, as no port can differ. Each read of memory 1 also writes a stale word, but the read returns
+       the word from before the write, and every word that a result reads was written by the luma grid of
+       that superblock first.
+   * - ``clock_gate.sv:8``, enable of the lane clock gate stuck at 1
+     - Survives, as no port can differ. The lanes are clocked while idle, and the accumulator takes their
+       errors only through its own valid pipe. The specification (section Modes, scan and clock gating)
+       states that the gate stops the lane clock, but only a probe inside the design can see it.
+   * - ``window_reader.sv:150``, pending set stuck at 0
+     - Survives as equivalent. The pending registers keep a start taken in the first cycle of cmd_idle. The
+       scheduler registers its starts from cmd_idle, so each arrives in the second cycle, when at_last is
+       already set, and the pending path is never taken.
+   * - ``window_reader.sv:201``, kind loaded in every cycle
+     - Survives as equivalent. The scheduler changes cmd_kind only together with cmd_start, and the reader
+       takes each start at the next edge, so kind already equals cmd_kind.
+   * - ``candidate_sched.sv:439``, chroma total written in every cycle
+     - Survives as equivalent. The chroma sum and its index change only in the cycle before the write pulse,
+       so the extra writes store the value already held. A core reset at the edge of a Cr pass total leaves
+       a new value in one word, which the next superblock writes again before its summary is taken.
+
+Probes bound into the clock gate and error memory cells, which keep their names in the flattened netlist,
+failed every run on the lane clock gate and error memory mutants and passed every run on the RTL. Sign-off's
+design check failed the bench for the two binds, so the probes were taken out.
+
+
 Not covered
 -----------
 
