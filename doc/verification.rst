@@ -143,8 +143,8 @@ computed from the wrong set, never pass wrongly.
 Runs
 ----
 
-Each run is selected by its plusargs. All twelve together simulate about 353,000 ``clk`` cycles in 3.4 s of
-processor time, against the 40 s that sign-off allows. The workload run gives 11,310 cycles per superblock
+Each run is selected by its plusargs. All twelve together simulate about 357,000 ``clk`` cycles in 2.5 s,
+against the 40 s that sign-off allows (sign-off's bench check on commit daebf3c). The workload run gives 11,310 cycles per superblock
 against the goal of 17,900.
 
 .. list-table::
@@ -178,7 +178,8 @@ against the goal of 17,900.
      - DR7
    * - ``+test=clamp_centre``
      - A flat area of 510 with outlying centre pixels of 500 (source 503), chroma pair 1 and 1 at damping 3,
-       then outliers above the area
+       then outliers above the area, then single taps 32 to 34 off the area, one in each 5x5 window, at
+       damping 6 with secondary strength 16, so that one tap alone sets a clamp limit in every lane
      - DR6
    * - ``+test=registers``
      - Reset values, random writes with random byte strobes and clamping, ignored address bits, unmapped and
