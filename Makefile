@@ -74,7 +74,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 PLACED = $(FLOW_RESULTS)/3_place
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: bench equiv-placed early ci signoff bumps
+.PHONY: bench equiv-placed early ci signoff bumps drop-map
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
@@ -116,6 +116,13 @@ ci:
 # every level from a clean checkout to GDS, the whole sign-off run and the own checks
 signoff: final-def own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+
+# drop maps of the last whole run; its static analysis runs at the typical 0.7 V
+DROP_VOLTAGES = $(SIGNOFF_OUT)/$(TOP)/ir
+
+drop-map: $(DROP_VOLTAGES)/VDD.voltage.csv $(DROP_VOLTAGES)/VSS.voltage.csv scripts/drop_map.py
+	python3 scripts/drop_map.py $(DROP_VOLTAGES)/VDD.voltage.csv power 0.7 runs/ir-drop-vdd.png
+	python3 scripts/drop_map.py $(DROP_VOLTAGES)/VSS.voltage.csv ground 0 runs/ir-drop-vss.png
 
 # feed points of the bump grid, committed for sign-off's drop analysis
 bumps: $(FLOW_RESULTS)/6_final.odb scripts/bump_sources.tcl | flow-tool
