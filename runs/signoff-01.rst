@@ -104,8 +104,9 @@ Cells                                      60,496 placed, 8,065.4 um2; die 53,77
 
 The drop maps ``runs/ir-drop-vdd.png`` and ``runs/ir-drop-vss.png`` are drawn by ``make drop-map``
 (``scripts/drop_map.py``) from the voltage files of this run, with the worst drop in each 2 um
-cell, blue for none and red for the worst. The drop is highest at the two error memories by the
-result pins in the lower right and along the memory columns, and lowest under the M9 feed points.
+cell, blue for none and red for the worst, and black where no cell lies (the memories and the
+notch). On both rails the drop is highest in the lower half, over the lanes and at the two error
+memories by the result pins, and lowest along the top edge.
 
 The memories' timing views are typical only, so every path into or out of them, and their
 part of power and IR drop, is an estimate. The kit has no antenna rules and no LVS deck, so
