@@ -143,8 +143,9 @@ computed from the wrong set, never pass wrongly.
 Runs
 ----
 
-Each run is selected by its plusargs. All twelve together simulate about 357,000 ``clk`` cycles in 2.5 s,
-against the 40 s that sign-off allows (sign-off's bench check on commit daebf3c). The workload run gives 11,310 cycles per superblock
+Each run is selected by its plusargs. All twelve together simulate about 364,000 ``clk`` cycles in 2.8 s,
+against the 40 s that sign-off allows (sign-off's bench check in the coverage run of section Coverage, on
+commit 53b724e). The workload run gives 11,310 cycles per superblock
 against the goal of 17,900.
 
 .. list-table::
@@ -173,9 +174,11 @@ against the goal of 17,900.
      - DR1, DR11
    * - ``+test=qbands``
      - A different number of luma and chroma candidates in each band, quantizers 0, 39, 40, 119, 120, 199, 200
-       and 255 against thresholds 40, 120 and 200, flat superblocks that take the short list, then three
-       equal thresholds that leave bands 1 and 2 empty
-     - DR7
+       and 255 against thresholds 40, 120 and 200, and flat superblocks in every band whose variance statistic
+       (about 64) is below the threshold of 100. Their short list of two cuts the luma lists of bands 2 and 3,
+       equals that of band 1 and is longer than that of band 0. Then three equal thresholds leave bands 1 and
+       2 empty.
+     - DR7, grid pruning
    * - ``+test=clamp_centre``
      - A flat area of 510 with outlying centre pixels of 500 (source 503), chroma pair 1 and 1 at damping 3,
        then outliers above the area, then single taps 32 to 34 off the area, one in each 5x5 window, at
@@ -194,13 +197,14 @@ against the goal of 17,900.
        behind a running one
      - DR5, DR15
    * - ``+test=stream_errors``
-     - A spurious ``dbk_last`` at beat 300, a short deblocked part, a long source part, stray pixel beats, a
-       descriptor in mid-part, a descriptor with last, a short source part, and a core reset while the
-       deblocked stream is one superblock ahead of the source stream
+     - A spurious ``dbk_last`` at beat 300, a short deblocked part, a long source part, stray pixel beats on
+       both streams, a descriptor in mid-part, a descriptor with last on each stream, a short source part,
+       and a core reset while the deblocked stream is one superblock ahead of the source stream
      - DR3
    * - ``+test=reset_core``
-     - A core reset while a result is half sent under back-pressure, with beats offered on both pixel streams
-       at the edge that first samples the reset and in the first cycle after release; drops until a
+     - A result held back by ``res_ready`` until the summary of the next superblock waits for the result
+       stream, a core reset while a result is half sent under back-pressure, with beats offered on both pixel
+       streams at the edge that first samples the reset and in the first cycle after release; drops until a
        frame-start superblock with a new commit, with COUNT and STATUS; SLVERR while the new commit is
        pending; a reset at a superblock boundary while the next descriptor is held off
      - DR2, DR12, DR13, DR16
@@ -263,6 +267,44 @@ The table gives each of those six.
 Probes bound into the clock gate and error memory cells, which keep their names in the flattened netlist,
 failed every run on the lane clock gate and error memory mutants and passed every run on the RTL. Sign-off's
 design check failed the bench for the two binds, so the probes were taken out.
+
+
+Coverage
+--------
+
+The run ``signoff run signoff/cdef_search.toml -j 6 --only lock,design,bench,coverage,mutants --out
+build/signoff/coverage-tb`` on commit 53b724e covered 1260 of 1272 lines (99.1 %) and 558 of 564 branches
+(98.9 %) with the twelve runs. Its mutants check caught the same 27 of 30 and 18 of 20 mutants as the run of
+section Mutants, with the same survivors. The qbands run reaches the grid pruning, the stream_errors run the
+source part's descriptor with last and its pixel beat at a boundary, and the reset_core run a summary that
+waits for the result stream.
+
+Six branches stay uncovered, and no sequence at the ports after a reset reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Point
+     - Reason
+   * - ``candidate_sched.sv:225``, else of ``issue_ok`` in the sweep state
+     - The sweep state follows the prepare state, which is entered from idle after a reset or after the
+       finish state found no pass in flight. The window reader is then idle and ``cmd_start`` is low.
+   * - ``candidate_sched.sv:276``, refinement wait for luma results
+     - The wait starts when the last Cr pass is issued, and at least one Cb pass of 216 read cycles lies
+       between it and the last luma pass, since the chroma count is at least 1. A luma result arrives about
+       12 cycles after the last read of its pass.
+   * - ``candidate_sched.sv:314``, default state
+     - The state register holds only the 13 named states once reset. Codes 13 to 15 could only come from the
+       start state of the reset_both run, which sign-off's fixed seed draws without them.
+   * - ``window_reader.sv:162``, start held as pending
+     - This needs a start in the first cycle of ``cmd_idle``. The scheduler registers its starts from
+       ``cmd_idle``, so each start arrives in the second cycle, when ``at_last`` is set.
+   * - ``window_reader.sv:423`` and ``429``, fine shift of 3
+     - A shift of 3 needs an odd column or source offset. Column offsets start at 0, or 2 for the sweep, and
+       step by 6 or 8 modulo 12. Source offsets start at 0, 4 or 8 and step by 4, 6 or 8 modulo 12. Every
+       offset is therefore even once the first command has started, and only an odd start value of an
+       offset register could give the shift before it.
 
 
 Not covered
