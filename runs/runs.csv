@@ -14,3 +14,4 @@ route-06-synthesized-netlist,GDS and final DEF on the trial floorplan,15.9 ps,0 
 signoff-01-first-run,GDS and whole sign-off (commit 514e7e4),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
 signoff-01-frozen-outline,GDS and whole sign-off (commit 96d9199),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
 signoff-02-clean-checkout,GDS and whole sign-off by make signoff from a clean checkout (commit 06746ae),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
+signoff-03-final-bench,GDS and whole sign-off by make signoff from a clean checkout (commit b955edc),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
