@@ -58,13 +58,13 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 	@echo "equivalence of $(EQUIV_NETLIST) to the RTL, log in $(SYNTH_OUT)/equiv/"
 	@$(EQUIV) out=$(SYNTH_OUT) netlist=$(EQUIV_NETLIST) libs='$(SLOW_LIBS)' rtl='$(RTL_FILES)' lanes=$(LANES)
 
-# the layout flow names the netlist by its full path
-$(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v
-
 # the other stages keep their own targets
 -include flow/flow.mk
 -include tb/tb.mk
 -include scripts/checks.mk
+
+# the layout flow names the synthesized netlist by its full path
+$(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v
 
 # sign-off
 SIGNOFF = signoff

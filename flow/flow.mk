@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= $(CURDIR)/build/flow
-FLOW_NETLIST ?= $(CURDIR)/build/synth/cdef_search.v
+FLOW_BUILD ?= $(CURDIR)/$(BUILD)/flow
+FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_OUT)/$(TOP).v
 FLOW_SDC ?= $(CURDIR)/constraints/func.sdc
 FLOW_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
 FLOW_THREADS ?= 6
