@@ -14,3 +14,8 @@ SIM_TOP = --top
 SIM_LIST = -f
 SIM_NO_DELAYS = -nospecify
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module MODULE --two-state-no-assert
+
+# the router's own steps in the kit-update ECO: repair on the routed database, and the
+# mending of the last routing markers
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+ECO_ROUTE_FINISH = tools/route_finish.tcl
