@@ -1,0 +1,44 @@
+include = ["signoff/cdef_search.limits.toml", "signoff/bumps.toml", "signoff/cdef_search.design.toml"]
+
+# the ECO's results folder
+[vars]
+layout = "build/flow/results/asap7/cdef_search/eco"
+kit = "build/eco/kit"
+
+# The kit update raises wire capacitance on M1 to M7 by a tenth: every corner is extracted
+# with the updated copy of the rules.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "$kit/rcx_patterns.rules"
+
+# no functional change, so the synthesized netlist stays the reference
+[files]
+synth = "build/synth/cdef_search.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/cdef_search/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+reason = "the kit has 18 functions only at xp33, so each such cell is rebuilt from two cells of other drives (the helper is named after it, with _eco_); every other cell is swapped for the next drive, and repair keeps to sizes, buffers and pin swaps"
+
+# The ECO's changes against the frozen database, over the frozen design's placed cells. A
+# cell that is both resized and moved counts twice here; the ECO's own check counts cells.
+[[goal]]
+figure = "cell_changes"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+[[goal]]
+figure = "cell_changes_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
