@@ -62,6 +62,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include flow/flow.mk
 -include tb/tb.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include scripts/views.mk
 
 # the layout flow names the synthesized netlist by its full path
 $(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v
@@ -113,9 +115,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every level from a clean checkout to GDS, the whole sign-off run and the own checks
-signoff: final-def own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+# Every level from a clean checkout to GDS, the frozen design and then its kit-update ECO:
+# each one's own checks and its whole sign-off run. Both runs go on when one fails, and the
+# target fails if either did.
+signoff: final-def own-checks eco eco-checks
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
+	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V
 DROP_VOLTAGES = $(SIGNOFF_OUT)/$(TOP)/ir

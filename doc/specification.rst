@@ -597,8 +597,46 @@ Kit update
 
 After the design closes, a kit release bans every smallest-drive (xp33) cell in
 all three threshold voltages and raises the unit wire capacitance of M1 to M7
-by 10%. It is applied by script to the cell list, the layer RC and the
-extraction rules, and is taken as an ECO on the frozen database without an RTL
+by 10%. It is taken as an ECO on the frozen routed database without an RTL
 change. The outline, macros and pins do not move, and the ECO is signed off at
-the same limits. The base design keeps setup margin and placement room near the
-long window-to-lane nets, where the added capacitance falls hardest.
+the same limits as the frozen design, in a configuration of its own.
+
+The kit's files stay as installed. The update is applied by script to copies in
+the build folder.
+
+- The cell list is read from the kit's Liberty of R, L and SL. Every cell whose
+  drive is xp33 is banned (90 cells in 30 functions), and for each the list
+  gives the next drive of the same function and pins, where the kit has one
+  (12 functions).
+- The layer RC is a copy of the kit's, with the capacitance of M1 to M7 and of
+  the signal and clock wire values times 1.10. Resistance, vias, M8 and M9 stay.
+- The extraction rules are a copy of the kit's, with the coupling and fringe
+  capacitance of every table of a wire on M1 to M7 times 1.10, whatever layer
+  lies above or below it. Each table belongs to the wire on the layer that it
+  names, so a table of an M7 wire under M8 is raised (the M7 wire's unit
+  capacitance), and a table of an M8 wire over M7 stays (the M8 wire's, which
+  the update does not change). The resistance tables stay.
+
+A short check compares both copies with the kit's files and fails where any
+value other than these capacitances differs, or where one of them is not 1.10
+times the kit's.
+
+The ECO may change the following, and nothing else.
+
+- Every xp33 cell is swapped for the next drive of the same function. The 18
+  functions that the kit has only at xp33 take the kit's non-inverting cell of
+  the same function with an inverter, or a wider cell with one input on two
+  pins (AOI321 as AOI322 with both C pins on C). The rebuilt cell keeps its
+  name on the cell that drives the output.
+- Swapped cells are legalized with the macros, pins, clock tree and every
+  unchanged cell held in place, and only the nets whose pins changed are routed
+  again.
+- Setup, hold, slew and capacitance are repaired on the updated extraction by
+  sizes, buffers and pin swaps, without xp33 cells, and only where a path fails.
+  Repair rebuilds no logic and changes no clock tree cell.
+- Fill is placed again in the gaps that the swaps leave.
+
+The ECO's own checks hold its database to no banned instance, the frozen
+outline, macro and pin places, and changes beyond the swaps to at most 5% of the
+frozen cells, and run the frozen design's clock tree, SLVT, scan shift and reset
+checks on the ECO's database at the updated RC.

@@ -128,7 +128,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/cts.input
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # timing of a stage in both modes at the slow, fast and typical corners
-corner_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*))) \
+# The kit also ships a later SIMPLE RVT FF library (250407) beside the one that the flow reads;
+# the flow's own is taken, so that the fast corner has one view of each cell.
+corner_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*))) \
 	$(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 STAGE_DESIGN_cts = 4_cts.odb
 STAGE_DESIGN_grt = 5_1_grt.odb

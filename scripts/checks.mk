@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_THREADS = 3
 CHECK_TIMEOUT = 1800
 CHECK_RESULTS = build/flow/results/asap7/cdef_search/base
@@ -88,6 +88,8 @@ reset-x: $(CHECK_CELLS) $(CHECK_MEMORIES) $(RESET_X_RTL) $(RESET_X_NETLIST) scri
 # clock tree
 CLOCK_DESIGN ?= $(CHECK_TREE)
 CLOCK_SLEW_LIMIT = 60
+CLOCK_RC ?= $(CHECK_PLATFORM)/setRC.tcl
+CLOCK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
 check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -102,7 +104,7 @@ clock-check: scripts/clock_tree.tcl
 	$(foreach mode,func shift,$(foreach corner,SS FF TT, \
 	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_MODE=$(mode) CHECK_SDC=constraints/$(mode).sdc CHECK_CORNER=$(corner) \
 		CHECK_LIBS='$(call check_libs,$(corner))' CHECK_CLOCKS='clk reg_clk' CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-		CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl CHECK_RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+		CHECK_RC=$(CLOCK_RC) CHECK_RCX_RULES=$(CLOCK_RCX) \
 		CHECK_SPEF=$(CHECKS)/clock/extracted.spef \
 		$(CHECK_PNR) scripts/clock_tree.tcl > $(CHECKS)/clock/$(mode)_$(corner).log 2>&1 || status=1;)) \
 	printf '%-6s %-6s %-8s %9s %7s %7s %7s %6s %-13s %6s %6s %5s  %s\n' mode corner clock registers min mean max skew \

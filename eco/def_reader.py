@@ -1,0 +1,63 @@
+"""Read the parts of a DEF that the ECO checks compare."""
+
+import re
+
+
+def statements(path, section):
+    """Yield each statement of a DEF section, its lines joined, up to its semicolon."""
+    inside = False
+    pending = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not inside:
+                if stripped.startswith(section + " ") and stripped.endswith(";"):
+                    inside = True
+                continue
+            if stripped.startswith("END " + section):
+                return
+            pending.append(stripped)
+            if stripped.endswith(";"):
+                yield " ".join(pending)
+                pending = []
+    if not inside:
+        raise SystemExit(f"{path}: no {section} section")
+    raise SystemExit(f"{path}: {section} section has no end")
+
+
+def read_def(path):
+    design = {"die": None, "rows": [], "components": {}, "pins": {}}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("DIEAREA"):
+                design["die"] = tuple(int(value) for value in re.findall(r"-?\d+", line))
+            elif line.startswith("ROW "):
+                fields = line.split()
+                design["rows"].append((fields[1], fields[3], fields[4], fields[5]))
+            elif line.startswith("COMPONENTS"):
+                break
+    if design["die"] is None:
+        raise SystemExit(f"{path}: no DIEAREA")
+    for statement in statements(path, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if match is None or place is None:
+            raise SystemExit(f"{path}: component not read: {statement[:80]}")
+        design["components"][match.group(1)] = (match.group(2), int(place.group(2)), int(place.group(3)),
+                                                 place.group(4), place.group(1))
+    for statement in statements(path, "PINS"):
+        match = re.match(r"- (\S+)", statement)
+        if match is None:
+            raise SystemExit(f"{path}: pin not read: {statement[:80]}")
+        shapes = tuple(re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement))
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        design["pins"][match.group(1)] = (shapes, place.groups() if place else None)
+    return design
+
+
+def is_physical(master):
+    return re.match(r"(TAPCELL|FILLER|DECAP)", master) is not None
+
+
+def is_macro(master):
+    return master.startswith("fakeram")
