@@ -1,0 +1,83 @@
+VIEWS_THREADS ?= 4
+VIEWS_RUN = $(PNR) -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+views_corner_libs = $(CORNER_LIBS_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)))
+
+.PHONY: eco-views check-views check-views-faults
+
+# hand-off views of the ECO at the updated layer RC and extraction rules
+# The ECO's database and GDS are copied and compared before any view is written, so that the
+# views come from one database even when the ECO runs again meanwhile.
+ECO_VIEWS = $(FLOW_BUILD)/views_eco
+ECO_VIEWS_SOURCE = $(abspath $(ECO_BUILD))/views_source
+
+eco-views: flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
+	@for file in $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules; do \
+	  test -s $$file || { echo "eco-views: $$file is missing, make eco writes it"; exit 1; }; \
+	done
+	@test $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_final.odb \
+	  || { echo "eco-views: the ECO's GDS is older than its database, so the ECO has not finished"; exit 1; }
+	rm -rf $(ECO_VIEWS) $(ECO_VIEWS_SOURCE)
+	mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_SOURCE)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS_SOURCE)/
+	@for file in 6_final.odb 6_final.gds; do \
+	  cmp -s $(ECO_RESULTS)/$$file $(ECO_VIEWS_SOURCE)/$$file \
+	    || { echo "eco-views: $(ECO_RESULTS)/$$file changed while it was copied"; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(ECO_VIEWS)/view.sdc
+	@first=1; for corner in SS FF TT; do \
+	  case $$corner in SS) libs="$(call views_corner_libs,SS)";; FF) libs="$(call views_corner_libs,FF)";; \
+	    *) libs="$(call views_corner_libs,TT)";; esac; \
+	  FLOW_DESIGN=$(ECO_VIEWS_SOURCE)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(ECO_VIEWS) \
+	  FLOW_RC=$(abspath $(ECO_KIT))/setRC.tcl FLOW_RCX=$(abspath $(ECO_KIT))/rcx_patterns.rules \
+	  FLOW_VIEW_SDC=$(ECO_VIEWS)/view.sdc FLOW_WRITE_SHARED=$$first \
+	  $(VIEWS_RUN) $(CURDIR)/flow/views.tcl > $(ECO_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
+	  first=0; \
+	done
+	cp $(ECO_VIEWS_SOURCE)/6_final.gds $(ECO_VIEWS)/$(TOP).gds
+	cp $(FLOW_SDC) $(ECO_VIEWS)/$(TOP)_func.sdc
+	cp $(FLOW_SHIFT_SDC) $(ECO_VIEWS)/$(TOP)_shift.sdc
+	cd $(ECO_VIEWS_SOURCE) && sha256sum 6_final.odb 6_final.gds > $(ECO_VIEWS)/source.sha256
+	@ls $(ECO_VIEWS)
+
+# reading the views back
+VIEWS_DIR ?= $(FLOW_VIEWS)
+VIEWS_CHECKS = $(BUILD)/views_check
+VIEWS_SIGNAL_LAYERS = M1 M2 M3 M4 M5 M6 M7
+VIEWS_GRID_LAYERS = M8 M9
+VIEWS_MEMORY = fakeram_256x128
+VIEWS_SITE = $(shell sed -n 's/^export PLACE_SITE *?*= *//p' $(FLOW_PLATFORM)/config.mk)
+
+check_views = $(VIEWS_PYTHON) scripts/check_views.py --views $(1) --top $(TOP) --rtl rtl/$(TOP).sv \
+	--config flow/config.mk --pnr '$(VIEWS_RUN)' --tcl scripts/check_views.tcl --lefs '$(FLOW_LEFS)' \
+	$(foreach corner,SS FF TT,--libs $(corner) '$(call views_corner_libs,$(corner))') \
+	--layer-map $(FLOW_PLATFORM)/KLayout/asap7.lyt --site '$(VIEWS_SITE)' --memory $(VIEWS_MEMORY) \
+	--signal-layers $(VIEWS_SIGNAL_LAYERS) --grid-layers $(VIEWS_GRID_LAYERS) --work $(VIEWS_CHECKS)/$(2)
+
+check-views: scripts/check_views.py scripts/check_views.tcl | flow-tool
+	@$(call check_views,$(VIEWS_DIR),$(notdir $(patsubst %/,%,$(VIEWS_DIR))))
+
+# bad copies of the views in VIEWS_DIR
+# The copies stand beside a reference copy whose LEF has the notch free and the L-shaped core
+# covered. The reference must pass, and each bad copy must fail with the finding of its fault.
+VIEWS_FAULTS = $(BUILD)/views_faults
+
+check-views-faults: tests/own/views_faults.py scripts/check_views.py scripts/check_views.tcl | flow-tool
+	@rm -rf $(VIEWS_FAULTS)
+	@$(VIEWS_PYTHON) tests/own/views_faults.py --views $(VIEWS_DIR) --out $(VIEWS_FAULTS) --top $(TOP) \
+	  --config flow/config.mk --lefs $(FLOW_LEFS) --site '$(VIEWS_SITE)' --signal-layers $(VIEWS_SIGNAL_LAYERS)
+	@status=0; for copy in $$(cat $(VIEWS_FAULTS)/copies.txt); do \
+	  $(call check_views,$(VIEWS_FAULTS)/$$copy,faults/$$copy) > $(VIEWS_FAULTS)/$$copy.log 2>&1; \
+	  result=$$?; \
+	  if [ $$copy = reference ]; then \
+	    if [ $$result -eq 0 ]; then echo "reference: check-views passed"; \
+	    else grep -E '^FAIL' $(VIEWS_FAULTS)/$$copy.log; echo "reference: check-views failed the reference copy"; status=1; fi; \
+	  elif [ $$result -ne 0 ] && grep -q -E -f $(VIEWS_FAULTS)/$$copy/expect.txt $(VIEWS_FAULTS)/$$copy.log; then \
+	    echo "$$copy: check-views failed, $$(grep -c '^FAIL' $(VIEWS_FAULTS)/$$copy.log) findings"; \
+	    grep -E '^FAIL' $(VIEWS_FAULTS)/$$copy.log | sed 's/^/  /'; \
+	  else \
+	    tail -5 $(VIEWS_FAULTS)/$$copy.log; echo "$$copy: check-views did not find the fault"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "check-views passed the reference copy and failed every bad copy"
