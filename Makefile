@@ -64,6 +64,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include scripts/checks.mk
 -include eco/eco.mk
 -include scripts/views.mk
+-include scripts/faults.mk
 
 # the layout flow names the synthesized netlist by its full path
 $(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v

@@ -30,7 +30,7 @@ $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules &
 eco-kit: $(ECO_KIT)/banned_cells.txt
 	@cat $(ECO_KIT)/banned_by_function.txt
 
-check-kit: $(ECO_KIT)/setRC.tcl eco/check_kit.py
+check-kit: eco/check_kit.py
 	python3 eco/check_kit.py --platform $(FLOW_PLATFORM) --updated $(ECO_KIT)
 
 # copies scaled by 1.2 and with M8 scaled too, on which check-kit must fail
@@ -111,8 +111,11 @@ define eco_timing
 	ECO_LIBS="$(call eco_corner_libs,$(corner))" ECO_DESIGN=$(1) ECO_RC=$(ECO_KIT)/setRC.tcl \
 	ECO_RCX=$(ECO_KIT)/rcx_patterns.rules ECO_MODE=$(mode) ECO_CORNER=$(corner) ECO_LABEL=$(2) \
 	ECO_REPORTS=$(ECO_REPORTS) ECO_SDC=constraints/$(mode).sdc \
-	$(PNR) -no_init -threads 2 -exit eco/timing.tcl > $(ECO_REPORTS)/$(2)_$(mode)_$(corner).log 2>&1 & )) \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	$(PNR) -no_init -threads 1 -exit eco/timing.tcl > $(ECO_REPORTS)/$(2)_$(mode)_$(corner).log 2>&1 & )) \
+	wait; \
+	for report in $(foreach mode,func shift,$(foreach corner,$(ECO_TIMING_CORNERS),$(ECO_REPORTS)/$(2)_$(mode)_$(corner))); do \
+	  grep -q ' wire: ' $$report.txt 2>/dev/null || { echo "$$report: stopped"; tail -3 $$report.log; status=1; }; \
+	done; \
 	cat $(foreach mode,func shift,$(foreach corner,$(ECO_TIMING_CORNERS),$(ECO_REPORTS)/$(2)_$(mode)_$(corner).txt)) \
 		| grep -v '^  '; \
 	exit $$status
@@ -145,15 +148,17 @@ FROZEN_OWN_CHECKS = clock-check vt-share scan-shift reset-x
 
 .PHONY: check-banned check-frozen eco-check-faults
 
-check-banned: $(ECO_RESULTS)/6_final.def $(ECO_KIT)/banned_cells.txt eco/check_banned.py
+check-banned: eco/check_banned.py
 	python3 eco/check_banned.py --banned $(ECO_KIT)/banned_cells.txt --def $(ECO_RESULTS)/6_final.def \
 		--netlist $(ECO_RESULTS)/6_final.v
 
-check-frozen: $(ECO_RESULTS)/6_final.def $(ECO_START_DEF) eco/check_frozen.py
+check-frozen: eco/check_frozen.py
 	python3 eco/check_frozen.py --frozen $(ECO_START_DEF) --eco $(ECO_RESULTS)/6_final.def \
 		--banned $(ECO_KIT)/banned_cells.txt --repair-limit $(ECO_REPAIR_LIMIT)
 
-eco-checks: $(ECO_RESULTS)/6_final.gds
+# The checks themselves read what is there, so that sign-off's faults can damage it; this
+# target builds it first.
+eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -135,6 +135,7 @@ foreach clock $::env(CHECK_CLOCKS) {
   }
   if { $over > 0 } {
     set failed 1
+    puts "$::env(CHECK_MODE) $::env(CHECK_CORNER) $clock: $over clock pins over the slew limit of $limit ps"
   }
 
   puts [format "row %-6s %-6s %-8s %9d %7.1f %7.1f %7.1f %6.1f %-13s %6d %6.1f %5d  %s" $::env(CHECK_MODE) \

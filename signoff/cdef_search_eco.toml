@@ -42,3 +42,35 @@ value = "cells_added + cells_removed + cells_resized + cells_moved"
 [[goal]]
 figure = "cell_changes_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+
+# The ECO's own checks, each on a bad input made in a copy of the build: they must fail there.
+[[fault]]
+name = "rules_scaled_wrongly"
+build = "make fault-kit-scale FAULT_COPY=1"
+command = "make check-kit"
+says = "check-kit: 0 layer RC"
+release = true
+
+[[fault]]
+name = "frozen_cells_kept"
+build = "make fault-banned FAULT_COPY=1"
+command = "make check-banned"
+says = "24883 banned cells in the layout"
+needs = ["build/flow/results/asap7/cdef_search/base/6_final.def", "build/flow/results/asap7/cdef_search/base/6_final.v", "build/flow/results/asap7/cdef_search/eco/6_final.def", "build/flow/results/asap7/cdef_search/eco/6_final.v"]
+release = true
+
+[[fault]]
+name = "memory_and_pin_moved"
+build = "make fault-macro-moved FAULT_COPY=1"
+command = "make check-frozen"
+says = "macro u_dbk_a0.u_mem"
+needs = ["build/flow/results/asap7/cdef_search/base/6_final.def", "build/flow/results/asap7/cdef_search/eco/6_final.def"]
+release = true
+
+[[fault]]
+name = "cells_moved"
+build = "make fault-cells-moved FAULT_COPY=1"
+command = "make check-frozen"
+says = "of the cells changed beyond the swaps, over"
+needs = ["build/flow/results/asap7/cdef_search/base/6_final.def", "build/flow/results/asap7/cdef_search/eco/6_final.def"]
+release = true

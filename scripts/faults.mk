@@ -1,0 +1,47 @@
+# Bad inputs for the own checks, made in place in a copy of the project and its build: sign-off
+# plants each one as a fault and runs the check on it, which must then fail. Never run these in
+# a working tree, since each one damages a built file.
+FAULT_RUN = $(PNR) -no_init -threads 2 -exit
+FAULT_GUARD = @test "$(FAULT_COPY)" = 1 || { echo "$@ damages built files: give FAULT_COPY=1 in a copy only"; exit 1; }
+
+.PHONY: fault-slvt fault-clock-slew fault-memory-turned fault-chain fault-reset fault-kit-scale \
+	fault-banned fault-macro-moved fault-cells-moved
+
+fault-slvt:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(CHECK_PLACED) FAULT_KIND=slvt $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-clock-slew:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(CHECK_TREE) FAULT_KIND=clock_slew $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-memory-turned:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(CHECK_RESULTS)/3_place.odb FAULT_KIND=memory_turned $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-chain: $(CHECKS)/layout.v $(CHECKS)/broken_chain.v
+	$(FAULT_GUARD)
+	cp $(CHECKS)/broken_chain.v $(CHECKS)/layout.v
+
+fault-reset:
+	$(FAULT_GUARD)
+	python3 tests/own/cut_reset.py $(RESET_X_NETLIST)
+
+fault-kit-scale:
+	$(FAULT_GUARD)
+	python3 eco/kit_update.py --platform $(FLOW_PLATFORM) --out $(ECO_KIT) --skip-cells --scale 1.2
+
+fault-banned:
+	$(FAULT_GUARD)
+	cp $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def
+	cp $(FLOW_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
+
+fault-macro-moved:
+	$(FAULT_GUARD)
+	python3 tests/own/move_macro.py $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/moved.def
+	mv $(ECO_BUILD)/moved.def $(ECO_RESULTS)/6_final.def
+
+fault-cells-moved:
+	$(FAULT_GUARD)
+	python3 tests/own/move_macro.py --cells $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/moved.def
+	mv $(ECO_BUILD)/moved.def $(ECO_RESULTS)/6_final.def
