@@ -174,3 +174,85 @@ plusargs) or the flow run that covers it.
        sequence number. The receiver discards an unfinished result when
        ``res_first`` arrives.
      - ``test=reset_core``, with a reset in mid-result
+
+
+Layout and kit update
+---------------------
+
+The signed-off layout and the kit-update ECO were read against the requirements
+in the same way. Rows LR1 to LR3 come from that reading before the ECO, LR4 to
+LR8 from the ECO and the hand-off views. A row with no fix says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR1
+     - Hold at FF had +6.8 ps at sign-off. Swapping xp33 cells for larger ones
+       makes paths faster, which could take hold below zero.
+     - Medium
+     - The ECO repairs hold at FF to a margin of 5 ps with delay cells and no
+       xp33 cell, after setup, and setup is timed again after it.
+     - ECO 02 sign-off timing, hold at every corner
+   * - LR2
+     - The clock tree's insertion delay is over a third of the period at SS,
+       so the update's extra clock wire capacitance moves insertion, skew and
+       the OCV share of every path.
+     - Medium
+     - The tree is measured before and after the ECO at every corner and
+       mode. It stays as built, since skew rose by under 3 ps and every clock
+       pin stays under 60 ps of slew.
+     - Clock check of ECO 02 against the frozen run
+   * - LR3
+     - The window-to-lane bundle and the direction search had the least setup
+       slack, and the update's capacitance falls hardest on those long nets.
+     - Medium
+     - Repair by sizes, buffers and pin swaps on the updated extraction closes
+       them in place, so no further fix was needed.
+     - ECO 02 timing by path class
+   * - LR4
+     - The kit has 18 functions only at xp33, so those cells have no next
+       drive to be swapped for. Rebuilt from a helper cell and a cell of
+       another function, they changed the logic of 3,199 registers' cones,
+       which the frozen table does not allow.
+     - High
+     - Each is rebuilt as the kit's non-inverting cell of the same function
+       and an inverter, with an input on two pins where that cell has one
+       input more. Sign-off takes this as like logic.
+     - ECO 01 and ECO 02 sign-off, frozen logic item
+   * - LR5
+     - The abstract LEF kept the flow's routing obstructions over the notch on
+       every layer, and gave the block's shapes instead of a cover of the
+       L-shaped core, so the SoC could neither use the notch nor keep off the
+       core.
+     - High
+     - The views script takes the notch obstructions out and covers the
+       L-shaped core on M1 to M7.
+     - ``make check-views``, which fails on both
+   * - LR6
+     - The timing targets' fast corner read two Liberty files of the SIMPLE
+       RVT cells (the flow's and a later one of the kit), so some cells had
+       two views.
+     - Low
+     - The later file is left out, as in the flow.
+     - ECO 02 timing at FF
+   * - LR7
+     - The drop analysis takes the memories at their stated 33.6 mW, while
+       the workload run gives 71.0 mW from their typical-only view.
+     - Low
+     - None. The requirements state the memories' power for the IR analysis,
+       and their timing views are typical-only, so the workload figure is an
+       estimate too.
+     - Sign-off drop at the stated power
+   * - LR8
+     - The SDC views call the sign-off installation's procedure for the mean
+       clock arrival, which an SoC timing run may not have.
+     - Low
+     - None in the views. The integration notes say so, and give each port's
+       budget in figures.
+     - Integration notes, Port budgets

@@ -307,6 +307,57 @@ Six branches stay uncovered, and no sequence at the ports after a reset reaches 
        offset register could give the shift before it.
 
 
+Own checks
+----------
+
+Sign-off measures timing, power, drop and the layout checks. The checks below cover what it does
+not measure. Each one has a bad input that sign-off plants as a release fault in a copy of the
+build, and the check must fail on it. A trial of the nine faults with ``--only faults`` caught
+every one, and each check passed on the clean copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Rule
+     - Fault
+   * - ``check-floorplan``
+     - Utilization, the notch clear, pins on their sides, memory places and orientation, scan
+       chains and routing layers of the placed design and the flow's settings
+     - A memory turned over in the placed database
+   * - ``scan-shift``
+     - A pattern shifts through every chain of the layout's netlist with the length and polarity
+       that the stitching gave
+     - One chain input taken from two flops up, so that the chain is one flop short
+   * - ``reset-x``
+     - No control output is unknown after either reset alone or both, from an unknown and from
+       random start states
+     - The result valid register's data input left undriven
+   * - ``clock-check``
+     - Clock skew and insertion per clock, corner and mode, and at most 60 ps of slew at every
+       pin of each tree
+     - The clock buffer with the most sinks made a BUFx2
+   * - ``vt-share``
+     - At most 32% of the standard cells in SLVT
+     - Every RVT cell made SLVT
+   * - ``check-kit`` (ECO)
+     - The updated layer RC and extraction rules differ from the kit's in the M1 to M7
+       capacitances alone, each exactly 1.10 times the kit's
+     - The copies scaled by 1.2 (``make check-kit-faults`` also tries M8 scaled)
+   * - ``check-banned`` (ECO)
+     - No xp33 cell in the ECO's DEF or netlist
+     - The frozen DEF and netlist in place of the ECO's
+   * - ``check-frozen`` (ECO)
+     - Die, rows, memories and pins as in the frozen DEF, and cells changed beyond the xp33 swaps
+       and their inverters at most 5% of the frozen cells
+     - A memory and a pin moved by one step, and separately one standard cell in ten moved by one
+       site
+
+The ECO also runs the frozen design's clock, SLVT, scan shift and reset checks on its own
+database, at the updated layer RC and extraction rules (``make eco-checks``).
+
+
 Not covered
 -----------
 

@@ -20,7 +20,7 @@ ECO_ROUTE_ENV = ECO_FASTROUTE=$(FLOW_PLATFORM)/fastroute.tcl ECO_ROUTE_FINISH=$(
 	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4
 
-.PHONY: eco-kit check-kit check-kit-faults eco eco-timing-before eco-timing-after eco-picture eco-checks signoff-eco
+.PHONY: eco-kit check-kit check-kit-faults eco eco-timing-frozen eco-timing-before eco-timing-after eco-picture eco-checks signoff-eco
 
 # kit update
 $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules &: eco/kit_update.py \
@@ -99,8 +99,8 @@ $(ECO_RESULTS)/eco_start.txt: $(ECO_RESULTS)/eco_start.inputs
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_start.txt
 	@cat $(ECO_RESULTS)/eco_start.txt
 
-# timing of both modes at SS, FF and TT on the updated extraction: the frozen database
-# before the ECO, and the ECO's database after it
+# timing of both modes at SS, FF and TT: the frozen database on the kit's own extraction, and
+# on the updated extraction before the ECO, and the ECO's database after it
 ECO_TIMING_CORNERS = SS FF TT
 eco_corner_libs = $(CORNER_LIBS_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)))
 
@@ -108,8 +108,8 @@ define eco_timing
 	@mkdir -p $(ECO_REPORTS)
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,$(ECO_TIMING_CORNERS), \
-	ECO_LIBS="$(call eco_corner_libs,$(corner))" ECO_DESIGN=$(1) ECO_RC=$(ECO_KIT)/setRC.tcl \
-	ECO_RCX=$(ECO_KIT)/rcx_patterns.rules ECO_MODE=$(mode) ECO_CORNER=$(corner) ECO_LABEL=$(2) \
+	ECO_LIBS="$(call eco_corner_libs,$(corner))" ECO_DESIGN=$(1) ECO_RC=$(or $(3),$(ECO_KIT)/setRC.tcl) \
+	ECO_RCX=$(or $(4),$(ECO_KIT)/rcx_patterns.rules) ECO_MODE=$(mode) ECO_CORNER=$(corner) ECO_LABEL=$(2) \
 	ECO_REPORTS=$(ECO_REPORTS) ECO_SDC=constraints/$(mode).sdc \
 	$(PNR) -no_init -threads 1 -exit eco/timing.tcl > $(ECO_REPORTS)/$(2)_$(mode)_$(corner).log 2>&1 & )) \
 	wait; \
@@ -120,6 +120,9 @@ define eco_timing
 		| grep -v '^  '; \
 	exit $$status
 endef
+
+eco-timing-frozen: $(ECO_START) eco/timing.tcl | flow-tool
+	$(call eco_timing,$(ECO_START),frozen,$(FLOW_PLATFORM)/setRC.tcl,$(FLOW_PLATFORM)/rcx_patterns.rules)
 
 eco-timing-before: $(ECO_START) $(ECO_KIT)/setRC.tcl eco/timing.tcl | flow-tool
 	$(call eco_timing,$(ECO_START),before)
