@@ -72,6 +72,8 @@ $(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v
 # sign-off
 SIGNOFF = signoff
 SIGNOFF_CORES = 8
+# --release for a release: the release faults too, and nothing may be open
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = $(BUILD)/signoff
 PLACED = $(FLOW_RESULTS)/3_place
@@ -121,8 +123,8 @@ ci:
 # target fails if either did.
 signoff: final-def own-checks eco eco-checks
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
 	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V

@@ -12,3 +12,18 @@ cdef_search,setup_slack_ns,0.020613
 cdef_search,synth_cells,50667
 cdef_search,timed_endpoints,43660
 cdef_search,wire_length_um,473732
+cdef_search_eco,bench_sb_cycles,11310
+cdef_search_eco,cell_area_um2,8510.01
+cdef_search_eco,cell_changes,33705
+cdef_search_eco,cell_changes_pct,55.7144
+cdef_search_eco,core_area_um2,51735.3
+cdef_search_eco,die_area_um2,53775.8
+cdef_search_eco,excepted_endpoints,0
+cdef_search_eco,exceptions,2
+cdef_search_eco,hold_slack_ns,0.007261
+cdef_search_eco,period_ns,0.909
+cdef_search_eco,power_mw,98.8904
+cdef_search_eco,setup_slack_ns,0.017645
+cdef_search_eco,synth_cells,50667
+cdef_search_eco,timed_endpoints,43660
+cdef_search_eco,wire_length_um,480590

@@ -1,0 +1,416 @@
+CDEF Strength Search Engine Integration
+=======================================
+
+``cdef_search`` is a flat hard block on ASAP7 that scores CDEF strength pairs for each 64x64
+superblock of the AV1 encoder. It takes deblocked and source pixels on two 128-bit streams,
+returns squared errors on a 64-bit result stream and is configured over AXI4-Lite. Its outline
+is a rectangle with the upper-right corner cut away for the loop-restoration search block. The
+RTL and the outline are frozen at commit 96d9199, and the signed-off layout is the one that the
+Sign-off 03 run record describes (commit b955edc). The ports and registers are specified in the
+CDEF Strength Search Engine Interface, and the design in the CDEF Strength Search Engine
+Specification.
+
+Each figure below names the run that measured it. Where no run record holds a figure, the text
+says so.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Period, func mode
+     - Period, shift mode
+     - Loads
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+     - The core, the twelve memories and the four clock gates
+   * - ``reg_clk``
+     - 1818 ps
+     - 10 ns
+     - The register file
+
+Both clocks must come from one source. ``reg_clk`` is divided outside the block, and its rising
+edges must coincide with every other rising edge of ``clk``. The SoC must deliver these
+coincident edges at the two ports within 20 ps of each other. The constraints add the 20 ps to
+the uncertainty between the clocks, which gives 50 ps for setup and 28 ps for hold, against
+30 ps and 8 ps within each clock. Signals cross between the clocks without synchronizers and are
+timed as single-cycle paths of ``clk``. The block has no other clock and generates none.
+
+The block builds a tree for each clock from its port with BUFx12 buffers, and pads the root of
+the ``reg_clk`` tree so that the register file meets the core flops on the crossing paths
+(run record Route 01). The mean insertion delay at the registers, for balancing in the SoC, is
+given below from the clock check of each database (run record ECO 02). Func and shift mode give
+the same figures.
+
+=========  ========  ========  ========  ========  ========  ========
+Clock      Frozen                        ECO
+---------  ----------------------------  ----------------------------
+\          SS        TT        FF        SS        TT        FF
+=========  ========  ========  ========  ========  ========  ========
+clk        345.3 ps  256.5 ps  205.8 ps  353.3 ps  262.1 ps  210.1 ps
+reg_clk    344.1 ps  256.8 ps  206.9 ps  347.1 ps  258.9 ps  208.6 ps
+=========  ========  ========  ========  ========  ========  ========
+
+The frozen figures are taken with the kit's RC as installed, the ECO's with the updated RC. The
+memories' clock pins arrive up to 391 ps at SS in the ECO.
+
+
+Resets
+------
+
+Both resets are active low and synchronous, because the ASAP7 scan flops have no asynchronous
+reset. The SoC must therefore assert and release each reset in step with its clock, within the
+port budget given below. Each reset is registered at its pin in its own clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 32 32
+
+   * - Reset
+     - Clock
+     - Minimum low
+     - Alone, it clears
+     - Alone, it keeps
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` edges
+     - Both buffer sets, the superblock in progress and its result, the shadow set (to reset
+       values), busy, ERROR and COUNT, and it sets wait_commit
+     - The register file, with enable, commit and the pending set
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 3 ``reg_clk`` edges
+     - Enable, commit and the pending set (to reset values), and any AXI4-Lite transfer in
+       progress, which gets no response
+     - The core, with its shadow set, status and buffers. It finishes its current superblock
+       and result and starts no other.
+
+The first edge that samples ``rst_n`` low clears the stream ready and valid registers
+(``dbk_ready``, ``src_ready``, ``res_valid``), and the second clears every other core register,
+including those behind the clock gates. The other two edges are margin. The first edge that
+samples ``reg_rst_n`` low clears the AXI4-Lite ready and valid registers, the second the register
+file, and the third is margin. A handshake on the edge that first samples a reset low is not
+accepted. The ready and valid outputs may rise at the first edge that samples the reset high, so
+the first transfer can take place at the next edge.
+
+The resets need no order. Either may be applied alone, and both together return the block to
+its power-up state, with enable at 0 and wait_commit at 1. The four-state reset check found no
+unknown control output after either reset alone or both (run record Sign-off 02, commit
+06746ae). After a core reset each pixel stream drops pixel beats until its next descriptor beat,
+and a result cut by the reset is not completed. The next result starts with ``res_first``, and
+the receiver must discard an unfinished result when it arrives.
+
+
+Port budgets
+------------
+
+Port delays count from the mean arrival of the port's clock at the block's registers. The
+constraints and the sign-off limits drive every input with BUFx2_ASAP7_75t_R and load every output
+with 10 fF, and they take 0 as the minimum external delay on every port. An input must therefore
+stay stable until the mean clock arrival at the registers, and an output may change from that
+arrival on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - Ports (func mode)
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - ``dbk_valid``, ``dbk_data``, ``dbk_last`` in, ``dbk_ready`` out
+     - ``clk``
+     - 320 ps
+     - 559 ps
+   * - ``src_valid``, ``src_data``, ``src_last`` in, ``src_ready`` out
+     - ``clk``
+     - 450 ps
+     - 429 ps
+   * - ``res_ready`` in, ``res_valid``, ``res_data``, ``res_first``, ``res_last`` out
+     - ``clk``
+     - 410 ps
+     - 469 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - 450 ps
+     - 429 ps
+   * - ``axil_*`` in and out, ``reg_rst_n`` in
+     - ``reg_clk``
+     - 900 ps
+     - 888 ps
+
+The budget inside the block is the period less the external delay and the 30-ps setup
+uncertainty. In shift mode every port has 4000 ps outside, on ``reg_clk`` for ``axil_*`` and
+``reg_rst_n`` and on ``clk`` for the others. Every output comes from a register, and no input
+reaches an output without one.
+
+At sign-off the port registers of ``clk`` lay within 24.4 ps of the mean arrival at SS, against
+45.5 ps allowed (run record Sign-off 01). The worst slack over both modes and all three corners
+was +20.6 ps for setup at SS and +6.8 ps for hold at FF (run record Sign-off 03, commit b955edc),
+and +17.6 ps and +7.3 ps after the kit-update ECO (run record ECO 02, commit df1f177).
+
+
+Pin map
+-------
+
+The die is 293.328 x 183.330 um (53,776 um2), and the notch runs from x = 175.986 um and
+y = 100.710 um to the upper-right corner. The outline was frozen at commit 96d9199, and
+``make check-floorplan`` measured it at commit b955edc (Status section of the README). Every pin
+lies on the die edge. The pins of each group are evenly spaced along their part of the edge from
+the lower coordinate, in dictionary order of their names unless the table gives another order.
+The coordinates are in the LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 42 8 6
+
+   * - Edge
+     - Part
+     - Ports
+     - Pins
+     - Layer
+   * - Left
+     - Upper half
+     - Deblocked stream, ``dbk_*``
+     - 131
+     - M4
+   * - Left
+     - Lower half
+     - Source stream, ``src_*``
+     - 131
+     - M4
+   * - Bottom
+     - Under the lanes, right of the memory columns
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, in this order from the left
+     - 4
+     - M5
+   * - Bottom
+     - Right part, under the bottom arm
+     - Result stream ``res_*`` (68), then AXI4-Lite ``axil_*`` (112)
+     - 180
+     - M5
+   * - Right
+     - Below the notch
+     - ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` in turn for n = 0 to 7
+     - 17
+     - M4
+
+The top edge and the two edges of the notch carry no pins. The supply pins ``VDD`` and ``VSS`` are
+the M9 straps of the power grid.
+
+
+Notch and the area over the block
+---------------------------------
+
+The notch holds no rows, cells, pins or wires of the block on any layer, and the
+loop-restoration search block and the SoC may use every layer there. Over the L-shaped rest of
+the block, M1 to M7 carry the block's signals and M8 and M9 carry only its power grid. The SoC
+must not route over that part on any layer up to M9.
+
+The grid has M8 and M9 straps 2.0 um wide every 10 um over the whole core, M9 3.0 um wide over
+the memory columns, and M7 every 5 um over the columns (run record Placement 05). The M9 straps
+run vertically, and the SoC's bumps feed them.
+
+The drop figures assume the SoC's bump grid on a 50 um pitch for each rail, with ``VDD`` bumps at
+x and y = 25 + 50k um and ``VSS`` bumps half a pitch away, at 50 + 50k um. Each bump covers a
+16 um pad and feeds every strap of its rail under the pad. Bumps over the notch find no strap.
+The committed feed points are 38 on ``VDD`` and 22 on ``VSS`` (``make bumps``, commit b20d300).
+
+Sign-off's static analysis at TT (0.7 V) with these feed points gave the block's share of the
+drop as follows, both worst at the error memory ``u_err_0`` (run record Sign-off 01, commit
+96d9199, and the same in Sign-off 03 at b955edc). The share runs from the feed points on M9 to the
+cells. The package, the bumps and the SoC's grid above M9 add their own drop, which was not
+analysed.
+
+=====  =======  ==============  =====
+Rail   Drop     Of the supply   Limit
+=====  =======  ==============  =====
+VDD    8.2 mV   1.18%           3%
+VSS    13.0 mV  1.86%           3%
+=====  =======  ==============  =====
+
+
+Power
+-----
+
+Power was measured on the sustained workload run of the testbench (``test=workload``) at one
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Corner
+     - Total
+     - Memories
+     - Run
+   * - TT
+     - 97.2 mW
+     - 71.0 mW
+     - Sign-off 01, commit 96d9199. Sign-off 03 at b955edc gave the same total of 97.243 mW.
+   * - SS
+     -
+     -
+     - Not measured
+   * - FF
+     -
+     -
+     - Not measured
+
+
+Scan
+----
+
+The block is full scan with eight chains, from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` is
+held at 1 in shift mode and at 0 in func mode. It is also the test enable of the four clock
+gates, which are open during shift. Both clocks shift at 100 MHz, and the 20 ps rule of the clock
+ports applies in shift mode too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Chains
+     - Contents
+   * - 0 to 6
+     - Core flops on ``clk``
+   * - 7
+     - The register file's flops on ``reg_clk`` first, then core flops on ``clk`` behind the
+       lockup latch ``scan_lockup_latch``, which is clocked by ``reg_clk`` and keeps the shift
+       hold-safe across the two trees
+
+Six chains hold 1,268 flops and two hold 1,267. The shift simulation passed a pattern through all
+eight chains with no bit wrong (run record Sign-off 02, commit 06746ae, and ``make scan-shift`` at
+b955edc as the Status section of the README records). In the RTL the scan inputs are unconnected
+and the scan outputs are tied to 0, and only the netlist view carries the chains. No test
+patterns beyond the shift pattern were generated.
+
+
+Software sequence
+-----------------
+
+The registers that the sequence uses are listed below. The Registers section of the interface
+specification gives the whole map and its access rules.
+
+=======  ========  =====  ===========================================================
+Address  Register  Bits   Field
+=======  ========  =====  ===========================================================
+0x004    CTRL      0      enable
+0x004    CTRL      1      commit, set by writing 1 and cleared by the core's copy
+0x008    STATUS    1      wait_commit, set by a core reset and cleared by the next copy
+0x008    STATUS    2      commit, as CTRL[1]
+0x010    COUNT     31:16  Superblocks dropped while waiting for a commit
+=======  ========  =====  ===========================================================
+
+After both resets, software starts the block as follows.
+
+#. Write the pending set (DAMPING, REFINE, QBAND, PRUNE and the band registers from 0x100).
+#. Write 1 to CTRL.commit.
+#. Set CTRL.enable.
+#. The core copies the set at the next superblock whose descriptor has the frame-start flag.
+   commit and wait_commit then read 0, and results follow.
+
+To change the configuration, software waits until commit reads 0, writes the pending set and
+then writes 1 to CTRL.commit. A write to the pending set while commit is 1 is answered SLVERR and
+changes nothing.
+
+A core reset alone returns the shadow set to reset values and sets wait_commit, while the
+register file keeps enable, commit and the pending set. Software must commit again. If commit
+reads 0 after the reset, software writes 1 to CTRL.commit, and the pending set need not be
+written again. Until a frame-start superblock arrives with commit at 1, every superblock that
+arrives with enable at 1 is consumed without a result and counted in COUNT[31:16]. Software
+waits for wait_commit to read 0 before it relies on results.
+
+A register reset alone clears enable, commit and the pending set. The core keeps its shadow set
+and stops after its current superblock. Software sets enable again, and writes the pending set
+before any new commit, since a commit would otherwise copy the reset values.
+
+
+Views
+-----
+
+Two sets of hand-off views are written from the layout. The frozen design's views, made before
+the kit update, are written by ``make views`` into ``build/flow/views`` from the signed-off
+database, with the kit's layer RC and extraction rules as installed. The ECO's views, made after
+the kit update, are written by ``make eco-views`` into ``build/flow/views_eco`` from the ECO's
+database, with the updated layer RC and extraction rules, which raise the unit wire capacitance
+of M1 to M7 by 10%. ``make eco-views`` copies the ECO's database first and records the checksums
+of the database and GDS that it used in ``source.sha256``. The ECO's figures are in the ECO's run
+record, and both sets passed ``make check-views`` (commit 32e6b5a for the frozen views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``cdef_search.lef``
+     - Abstract with the pins, obstructions over the L-shaped core on M1 to M7, the supply
+       straps, and the notch free
+   * - ``cdef_search_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of each corner, each written in a session of its own with the extracted
+       parasitics of that session
+   * - ``cdef_search.v``
+     - Netlist of the layout, with the scan chains and the physical-only cells
+   * - ``cdef_search_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Extracted parasitics, one file for each corner
+   * - ``cdef_search_func.sdc``, ``cdef_search_shift.sdc``
+     - Copies of the block's constraints, one file for each mode
+   * - ``cdef_search.gds``
+     - The merged layout with the cells' own layouts and pin labels
+   * - ``cdef_search.def``
+     - The placed and routed design
+
+The timing models are written from the func constraints without the input driving cells, with
+propagated clocks. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF.
+
+``make check-views`` reads a set back (``VIEWS_DIR=build/flow/views_eco`` for the ECO's). The LEF
+and each Liberty are read into the timer, and the netlist is linked against the kit's LEF and
+Liberty and the block's LEF, with each corner's SPEF and each mode's SDC. The GDS is read into
+KLayout. The check fails in these cases:
+
+- A view is missing or does not read, or a loaded net has no parasitics.
+- The port list of the LEF, a Liberty or the netlist differs from the RTL's.
+- A pin lies off its side or layer, or its GDS label lies off its LEF pin.
+- A shape of the LEF, or a cell, wire or via of the GDS, enters the notch.
+- The LEF obstructions leave the L-shaped core open on M1 to M7, or leave part of the M8 and M9
+  grid of the GDS uncovered.
+
+``make check-views-faults`` builds bad copies of a set under ``build/views_faults``, beside a
+reference copy whose LEF has the notch free and the core covered, and shows that the check passes
+the reference and fails on each bad copy.
+
+
+Known limits
+------------
+
+The memories have a typical-only timing view (0.7 V, 25 C). Every path into or out of them,
+their part of the SS and FF timing models, and their share of power and drop are estimates. The
+constraints give the memories a 10% delay derate, twice that of the cells.
+
+The drop analysis takes the memories at their stated power (3.0 mW for each 256x128 and 1.8 mW
+for each 256x64, 33.6 mW for the twelve), while the workload power at TT gives 71.0 mW in the
+memories from their typical view (run record Sign-off 01).
+
+The timing models cover func mode only. Shift mode is timed from the netlist, the SPEF and the
+shift constraints.
+
+The SDC views read the procedure ``at_mean_arrival`` from the sign-off installation
+(``/opt/signoff/sdc.tcl``), which sets each port delay against the register nearest the mean
+clock arrival. An SoC timing run needs that file or an equivalent procedure.
+
+The kit has no LVS deck. Sign-off therefore traced the metal and vias of the GDS to the cells'
+pins and extracted no device (run record Sign-off 01). The kit has no antenna rules either, and
+sign-off's antenna check had nothing to judge (run records Sign-off 02 and Sign-off 03). Sign-off's
+DRC checks windows of the die, and it ran its 258 rules with no violation (run record Sign-off
+01). The flow's own KLayout deck, run whole and flat on an earlier GDS, was stopped before it
+finished (run record Route 06).
+
+The GDS holds one rectangle on layer 31/0, which the kit's layer map does not name. It covers the
+notch and 2.16 um beyond its two inner edges, and it is the placement blockage of the DEF carried
+into the GDS. The SoC's merge should drop it.
