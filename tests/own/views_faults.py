@@ -112,7 +112,6 @@ def main():
     core = kdb.Region(kdb.Box(nm(margin), nm(margin), nm(width - margin), nm(height - margin))) - notch
     head, body, tail = split_lef(lef)
     layers = {layer: region - notch for layer, region in obstructions(body).items()}
-    open_layers = dict(layers)
     for layer in args.signal_layers:
         layers[layer] = layers.get(layer, kdb.Region()) + core
     reference = write_lef(head, layers, tail)
@@ -132,9 +131,9 @@ def main():
     copies["notch_obstruction"] = {f"{top}.lef": write_lef(head, blocked, tail)}
     expect["notch_obstruction"] = r"^FAIL .* shapes in the notch on 1 layers: M3 "
 
-    # M6 as drawn, without the cover
+    # a hole of 40 x 20 um in the M6 cover over the lower arm
     opened = dict(layers)
-    opened["M6"] = open_layers.get("M6", kdb.Region())
+    opened["M6"] = layers["M6"] - kdb.Region(kdb.Box(nm(margin + 20), nm(margin + 20), nm(margin + 60), nm(margin + 40)))
     copies["open_core"] = {f"{top}.lef": write_lef(head, opened, tail)}
     expect["open_core"] = r"^FAIL .* L-shaped core open on 1 signal layers: M6 "
 
