@@ -217,7 +217,7 @@ LR8 from the ECO and the hand-off views. A row with no fix says why.
      - ECO 02 timing by path class
    * - LR4
      - The kit has 18 functions only at xp33, so those cells have no next
-       drive to be swapped for. Rebuilt from a helper cell and a cell of
+       drive to be swapped for. Rebuilt from an added cell and a cell of
        another function, they changed the logic of 3,199 registers' cones,
        which the frozen table does not allow.
      - High

@@ -53,16 +53,16 @@ def main():
     resized = [name for name in after if name in before and after[name][0] != before[name][0]]
     moved = [name for name in after if name in before and after[name][1:4] != before[name][1:4]]
     swapped = {name for name in before if before[name][0] in banned}
-    rebuilt_helpers = [name for name in added if "_eco_" in name and name.split("_eco_")[0] in swapped]
+    rebuilt_added = [name for name in added if "_eco_" in name and name.split("_eco_")[0] in swapped]
     changed = set(added) | set(removed) | set(resized) | set(moved)
-    beyond = changed - swapped - set(rebuilt_helpers)
+    beyond = changed - swapped - set(rebuilt_added)
     share = 100.0 * len(changed) / len(before)
     repair_share = 100.0 * len(beyond) / len(before)
     print(f"frozen cells {len(before)}, ECO cells {len(after)}, taps, fill and macros aside")
-    print(f"added {len(added)} ({len(rebuilt_helpers)} helpers of rebuilt cells), removed {len(removed)}, "
+    print(f"added {len(added)} ({len(rebuilt_added)} added by rebuilt cells), removed {len(removed)}, "
           f"resized {len(resized)}, moved {len(moved)}")
     print(f"changed {len(changed)} cells, {share:.2f}% of the frozen cells; xp33 cells at the start {len(swapped)}")
-    print(f"changed beyond the swaps and their helpers: {len(beyond)}, {repair_share:.2f}% "
+    print(f"changed beyond the swaps and their added cells: {len(beyond)}, {repair_share:.2f}% "
           f"(limit {args.repair_limit}%)")
     if repair_share > args.repair_limit:
         faults.append(f"{repair_share:.2f}% of the cells changed beyond the swaps, over {args.repair_limit}%")

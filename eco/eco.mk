@@ -139,7 +139,7 @@ signoff-eco: eco eco-checks
 
 # The ECO's own targets: no banned cell, the frozen outline, macros and pins, the share of
 # changed cells, and the frozen design's own checks on the ECO's database at the updated RC.
-# Changes beyond the swaps and their helper cells are held to 5% of the frozen cells, so that
+# Changes beyond the swaps and the cells that they add are held to 5% of the frozen cells, so that
 # repair stays where paths fail.
 ECO_REPAIR_LIMIT = 5
 ECO_CHECKS = $(ECO_BUILD)/checks

@@ -98,7 +98,7 @@ global_route -start_incremental
 
 set resized {}
 set rebuilt {}
-set helpers {}
+set added {}
 set rebuilt_names {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
   } elseif { [dict exists $recipes $family] } {
     set recipe [dict get $recipes $family]
     lappend rebuilt_names [$inst getName]
-    lappend helpers {*}[rebuild $inst $recipe $vt]
+    lappend added {*}[rebuild $inst $recipe $vt]
     dict incr rebuilt "$family -> [join [lmap cell $recipe { lindex $cell 0 }] { + }]"
   } else {
     error "[$inst getName]: no cell of another drive and no rebuild for $master"
@@ -130,11 +130,11 @@ foreach {title counts} [list "swapped for the next drive" $resized "rebuilt from
   }
   puts $summary [format "swap %-40s %6d" "$title, in all" $total]
 }
-puts $summary [format "swap %-40s %6d" "helper cells added" [llength $helpers]]
+puts $summary [format "swap %-40s %6d" "cells added" [llength $added]]
 puts $summary [format "swap %-40s %6d" "banned cells at the start" $start_banned]
 close $summary
 set file [open $reports/eco_rebuilt.txt w]
-puts $file [join [concat $rebuilt_names $helpers] \n]
+puts $file [join [concat $rebuilt_names $added] \n]
 close $file
 
 legalize $before

@@ -3,7 +3,7 @@ ECO 01: first whole run of the kit-update ECO
 
 The first ECO read the frozen database (``6_final.odb`` sha256 9d78bcee, final DEF sha256
 48c2a4d7, commit b955edc), swapped each of its 24,883 xp33 cells for the next drive of the same
-function, and rebuilt the 2,842 cells whose function the kit has only at xp33 from a helper cell
+function, and rebuilt the 2,842 cells whose function the kit has only at xp33 from an added cell
 and a cell of another drive (OAI32 as OR3x1 into OAI21xp5, OAI322 as OR3x1 into OAI221xp5, and
 so on, with AOI321 as AOI322xp5 with both C pins on C). It then legalized the changed cells with
 everything else held, routed again the 39,716 nets whose pins had changed, and repaired on the
@@ -23,7 +23,7 @@ Every other check passed: setup +20.5 ps at SS and hold +6.8 ps at FF, equivalen
 synthesized netlist, DRC and routing clean, IR drop 1.89% on the worse rail.
 
 The frozen table keeps the logic, which allows only sizes, buffers, inverter pairs, cloned gates
-and swaps of like pins. A helper cell in front of a cell of another function is none of these, so
+and swaps of like pins. An added cell in front of a cell of another function is none of these, so
 the 3,199 registers whose cones hold one were reported. Listing them under ``except`` by bus name
 (210 buses, from a cone trace of the ECO's netlist) passed the logic item, but 22 of the names
 matched no change: every one of them lay behind an AOI321 rebuilt as AOI322 with a pin tied, or

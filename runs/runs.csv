@@ -15,6 +15,6 @@ signoff-01-first-run,GDS and whole sign-off (commit 514e7e4),20.6 ps,0 ps,6.8 ps
 signoff-01-frozen-outline,GDS and whole sign-off (commit 96d9199),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
 signoff-02-clean-checkout,GDS and whole sign-off by make signoff from a clean checkout (commit 06746ae),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
 signoff-03-final-bench,GDS and whole sign-off by make signoff from a clean checkout (commit b955edc),20.6 ps,0 ps,6.8 ps,40 tracks on 40 gcell edges over the derated capacity and none short,0 router violations,8065.4 um2 cells and 15449.3 um2 macros
-eco-01-helper-cells,ECO and whole sign-off (frozen logic failed),20.5 ps,0 ps,6.8 ps,over the derated capacity on some gcell edges and none short,0 router violations,8428.4 um2 cells and 15449.3 um2 macros
+eco-01-added-cells,ECO and whole sign-off (frozen logic failed),20.5 ps,0 ps,6.8 ps,over the derated capacity on some gcell edges and none short,0 router violations,8428.4 um2 cells and 15449.3 um2 macros
 eco-02-like-cells,ECO and whole sign-off (commit df1f177),17.6 ps,0 ps,7.3 ps,169 tracks on 156 gcell edges over the derated capacity in the last repair round and none short,0 router violations,8510.0 um2 cells and 15449.3 um2 macros
 release-1.0,GDS of both databases and whole release sign-off of both by make signoff from a clean checkout (commit 47eb951),17.6 ps (ECO) and 20.6 ps (frozen),0 ps,7.3 ps (ECO) and 6.8 ps (frozen),none short,0 router violations,8510.0 um2 (ECO) and 8065.4 um2 (frozen) cells and 15449.3 um2 macros

@@ -31,7 +31,7 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/cdef_search/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-reason = "the kit has 18 functions only at xp33, so each such cell is rebuilt from two cells of other drives (the helper is named after it, with _eco_); every other cell is swapped for the next drive, and repair keeps to sizes, buffers and pin swaps"
+reason = "every xp33 cell is swapped for the next drive; the 18 functions that the kit has only at xp33 are rebuilt as its non-inverting cell and an inverter (the added cell named after the rebuilt one, with _eco_); repair keeps to sizes, buffers and pin swaps"
 
 # The ECO's changes against the frozen database, over the frozen design's placed cells. A
 # cell that is both resized and moved counts twice here; the ECO's own check counts cells.
