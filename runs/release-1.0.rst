@@ -69,4 +69,5 @@ xp33 instances                        24,883                 0
 These are the figures of the README's table, which match this run. The ECO's changes against
 the frozen run are those of ECO 02: 3,477 cells added, none removed, 25,735 resized and 4,493
 moved (29,799 cells, 49.3% of the frozen 60,496), and 2,152 (3.6%) beyond the swaps and their
-inverters. CI (``.ci/run``) passed its five steps in a clean clone of commit 3bd168d in 19 minutes.
+inverters. CI (``.ci/run``) passed its five steps in clean clones with an empty ``HOME``, of commit 3bd168d
+in 19 minutes and of commit ab897a4, after the release, in 15 minutes.
