@@ -10,6 +10,5 @@ set_dont_use [get_lib_cells */HB*]
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
   -extract_args $extract_args -repair_args $repair_args
 unset_dont_use [get_lib_cells */HB*]
-ban_cells $banned
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args $extract_args -repair_args $repair_args
