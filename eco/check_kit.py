@@ -42,14 +42,18 @@ def compare(kind, expected_scaled, kit_line, new_line, where, faults):
     return scaled
 
 
-def check_layer_rc(kit, new, faults):
+def paired_lines(kit, new, faults):
     kit_lines = kit.read_text().splitlines()
     new_lines = new.read_text().splitlines()
     if len(kit_lines) != len(new_lines):
         faults.append(f"{new}: {len(new_lines)} lines, the kit's has {len(kit_lines)}")
-        return 0
+        return []
+    return list(zip(kit_lines, new_lines))
+
+
+def check_layer_rc(kit, new, faults):
     scaled = 0
-    for number, (kit_line, new_line) in enumerate(zip(kit_lines, new_lines), 1):
+    for number, (kit_line, new_line) in enumerate(paired_lines(kit, new, faults), 1):
         fields = tokens(kit_line)
         expected = set()
         layer = re.match(r"\s*set_layer_rc\s+-layer\s+M(\d+)\s", kit_line)
@@ -64,15 +68,10 @@ def check_layer_rc(kit, new, faults):
 
 
 def check_rules(kit, new, faults):
-    kit_lines = kit.read_text().splitlines()
-    new_lines = new.read_text().splitlines()
-    if len(kit_lines) != len(new_lines):
-        faults.append(f"{new}: {len(new_lines)} lines, the kit's has {len(kit_lines)}")
-        return 0
     scaled = 0
     layer = None
     kind = None
-    for number, (kit_line, new_line) in enumerate(zip(kit_lines, new_lines), 1):
+    for number, (kit_line, new_line) in enumerate(paired_lines(kit, new, faults), 1):
         header = re.match(r"Metal (\d+) (\w+)", kit_line)
         if header:
             layer = int(header.group(1))

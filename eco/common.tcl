@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc signal_nets { inst } {
   set nets {}

@@ -93,11 +93,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-gds
 
 # the checksums of the frozen database that the ECO starts from
-$(ECO_RESULTS)/eco_start.txt: $(ECO_RESULTS)/eco_start.inputs
-	cp $< $@
-
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_start.txt
-	@cat $(ECO_RESULTS)/eco_start.txt
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_start.inputs
+	@cat $(ECO_RESULTS)/eco_start.inputs
 
 # timing of both modes at SS, FF and TT: the frozen database on the kit's own extraction, and
 # on the updated extraction before the ECO, and the ECO's database after it

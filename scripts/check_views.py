@@ -40,6 +40,13 @@ def note(message):
     print(f"note {message}")
 
 
+def fail_each(messages, prefix, more):
+    for message in messages[:10]:
+        fail(f"{prefix}{message}")
+    if len(messages) > 10:
+        fail(more.format(count=len(messages) - 10))
+
+
 def listed(names, limit=5):
     names = sorted(names)
     text = ", ".join(names[:limit])
@@ -350,10 +357,7 @@ def main():
                 }[rule[2]]
                 if not inside:
                     wrong.append(f"{where} is not in the {rule[2]} of the {rule[1]} edge")
-        for message in wrong[:10]:
-            fail(f"pin {message}")
-        if len(wrong) > 10:
-            fail(f"{len(wrong) - 10} more pins off their side or layer")
+        fail_each(wrong, "pin ", "{count} more pins off their side or layer")
         if not wrong:
             passed(f"every pin on its edge, {layers['left']} on the left and right, {layers['bottom']} at the bottom")
 
@@ -446,10 +450,7 @@ def check_layout(args, layout, ports, lef_pins, lef_shapes, width, height, notch
                               for layer, box in shapes for label_layer, point in labels[name]):
             label_layer, point = labels[name][0]
             wrong.append(f"label {name} on {label_layer} at {point.x * UNIT:.3f} {point.y * UNIT:.3f} um is not on its pin in the abstract")
-    for message in wrong[:10]:
-        fail(f"{top}.gds: {message}")
-    if len(wrong) > 10:
-        fail(f"{top}.gds: {len(wrong) - 10} more label faults")
+    fail_each(wrong, f"{top}.gds: ", f"{top}.gds: {{count}} more label faults")
     if not wrong:
         passed(f"{top}.gds labels every port" + (" on its pin in the abstract" if lef_pins else ""))
     if notch is None:

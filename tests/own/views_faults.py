@@ -3,16 +3,12 @@ import math
 import os
 import re
 
+import sys
+
 import klayout.db as kdb
 
-
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from check_views import read_settings  # noqa: E402
 
 
 def read_site(lefs, name):
