@@ -121,7 +121,7 @@ ci:
 # Every level from a clean checkout to GDS, the frozen design and then its kit-update ECO:
 # each one's own checks and its whole sign-off run. Both runs go on when one fails, and the
 # target fails if either did.
-signoff: final-def own-checks eco eco-checks
+signoff: final-def gds own-checks eco eco-checks
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \

@@ -87,7 +87,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/eco_final.inputs | flow-tool
 	$(ECO_RUN) eco/final.tcl > $(ECO_RESULTS)/eco_3_final.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco_3_final.log; exit 1; }
 	cp constraints/func.sdc $(ECO_RESULTS)/6_final.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs/asap7/cdef_search/eco
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-gds

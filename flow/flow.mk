@@ -16,7 +16,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefi
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+	KLAYOUT_TECH_FILE=$(FLOW_STREAM_TECH) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_RUN = $(PNR) -no_init -threads $(FLOW_THREADS) -exit
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(CURDIR)/flow/config.mk)
@@ -173,13 +173,29 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.inp
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-# final report with extraction, netlist and DEF, then the GDS merge
+# final report with extraction, netlist and DEF
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/final.inputs | flow-tool
 	rm -f $(FLOW_RESULTS)/6_*.odb
 	$(FLOW_MAKE) do-finish
+
+# The GDS merge streams the DEF with the platform's KLayout technology, in a copy that leaves
+# out the DEF's placement blockages. The notch's blockage would otherwise come out on a layer
+# that the kit's layer map does not name, and it holds nothing that the mask needs.
+FLOW_STREAM_TECH = $(FLOW_BUILD)/stream/asap7.lyt
+
+$(FLOW_STREAM_TECH): FORCE
+	@mkdir -p $(@D)
+	@sed 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' \
+	  $(FLOW_PLATFORM)/KLayout/asap7.lyt > $@.new
+	@grep -q '<produce-placement-blockages>false<' $@.new \
+	  || { echo "$(FLOW_PLATFORM)/KLayout/asap7.lyt has no placement blockage setting"; rm $@.new; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_STREAM_TECH) | flow-tool
 	$(FLOW_MAKE) do-gds
 
-final gds: $(FLOW_RESULTS)/6_final.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 routed-picture: $(FLOW_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(FLOW_PICTURES)/layout.png \
@@ -212,12 +228,34 @@ final-def: $(FLOW_RESULTS)/6_final.def
 # so that no view takes another corner's delays.
 FLOW_VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = SS FF TT
+VIEW_MODES = func shift
 
 $(FLOW_VIEWS)/view.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-views: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/view.sdc flow/views.tcl | flow-tool
+# SDC views that read without the sign-off installation, one a mode and corner: the port
+# budgets as figures against the clock ports, timed from the views' own netlist and SPEF.
+STA = sta -no_splash -exit
+
+define write_sdc_views
+	@rm -f $(1)/cdef_search_*.sdc
+	@for mode in $(VIEW_MODES); do \
+	  sdc=$(FLOW_SDC); test $$mode = shift && sdc=$(FLOW_SHIFT_SDC); \
+	  for corner in $(VIEW_CORNERS); do \
+	    case $$corner in SS) libs="$(CORNER_LIBS_slow)";; FF) libs="$(CORNER_LIBS_fast)";; *) libs="$(CORNER_LIBS_typical)";; esac; \
+	    FLOW_LIBS="$$libs" FLOW_NETLIST=$(1)/cdef_search.v FLOW_TOP=cdef_search FLOW_SPEF=$(1)/cdef_search_$$corner.spef \
+	    FLOW_CORNER=$$corner FLOW_MODE_SDC=$$sdc FLOW_SDC_VIEW=$(1)/cdef_search_$${mode}_$$corner.sdc \
+	    $(STA) $(CURDIR)/flow/sdc_view.tcl > $(1)/sdc_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; wait
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  test -s $(1)/cdef_search_$${mode}_$$corner.sdc \
+	    || { tail -5 $(1)/sdc_$${mode}_$$corner.log; echo "the SDC view of $$mode at $$corner was not written"; exit 1; }; \
+	done; done
+endef
+
+views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/view.sdc flow/views.tcl flow/sdc_view.tcl | flow-tool
 	@first=1; for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs="$(CORNER_LIBS_slow)";; FF) libs="$(CORNER_LIBS_fast)";; *) libs="$(CORNER_LIBS_typical)";; esac; \
 	  FLOW_DESIGN=$(FLOW_RESULTS)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(FLOW_VIEWS) \
@@ -227,7 +265,6 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/view.sdc flow/views.tcl | flow-
 	    || { tail -20 $(FLOW_VIEWS)/views_$$corner.log; exit 1; }; \
 	  first=0; \
 	done
+	$(call write_sdc_views,$(FLOW_VIEWS))
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/cdef_search.gds
-	cp $(FLOW_SDC) $(FLOW_VIEWS)/cdef_search_func.sdc
-	cp $(FLOW_SHIFT_SDC) $(FLOW_VIEWS)/cdef_search_shift.sdc
 	@ls $(FLOW_VIEWS)

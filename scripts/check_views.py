@@ -7,6 +7,7 @@ import shlex
 import subprocess
 import sys
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 import klayout.db as kdb
 
@@ -120,7 +121,7 @@ def run_session(args, corner, libs, first, work):
     log = os.path.join(work, f"session_{corner}.log")
     if os.path.exists(dump):
         os.remove(dump)
-    sdcs = " ".join(f"{mode} {os.path.join(args.views, f'{args.top}_{mode}.sdc')}" for mode in args.modes) if first else ""
+    sdcs = " ".join(f"{mode} {os.path.join(args.views, f'{args.top}_{mode}_{corner}.sdc')}" for mode in args.modes) if first else ""
     env = dict(os.environ, CHECK_VIEWS=args.views, CHECK_TOP=args.top, CHECK_CORNER=corner, CHECK_DUMP=dump,
                CHECK_KIT_LEFS=args.lefs, CHECK_KIT_LIBS=libs, CHECK_LEF_DUMP="1" if first else "0",
                CHECK_SITE=args.site, CHECK_MEMORY=args.memory, CHECK_SDCS=sdcs)
@@ -164,6 +165,125 @@ def compare_ports(view, expected, found):
     return not (missing or extra or turned)
 
 
+def run_sdc_session(args, role, mode, corner, sdc, libs):
+    name = f"{role}_{mode}_{corner}"
+    dump = os.path.join(args.work, f"sdc_{name}.txt")
+    log = os.path.join(args.work, f"sdc_{name}.log")
+    if os.path.exists(dump):
+        os.remove(dump)
+    env = dict(os.environ, CHECK_DUMP=dump, CHECK_LIBS=libs, CHECK_NETLIST=os.path.join(args.views, f"{args.top}.v"),
+               CHECK_TOP=args.top, CHECK_SPEF=os.path.join(args.views, f"{args.top}_{corner}.spef"),
+               CHECK_ROLE=role, CHECK_SDC=sdc)
+    try:
+        with open(log, "w") as out:
+            status = subprocess.run(shlex.split(args.sta) + [args.sdc_tcl], env=env, stdout=out,
+                                    stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        return f"ran past {args.timeout} s, log {log}", None
+    except OSError as error:
+        return f"did not start: {error}", None
+    lines = open(dump).read().splitlines() if os.path.exists(dump) else []
+    if status != 0 or not lines or lines[-1] != "end":
+        tail = open(log).read().strip().splitlines()[-3:]
+        return f"stopped (exit {status}), log {log}: {' | '.join(tail)}", None
+    return None, [(line.split(" ", 1) + [""])[:2] for line in lines[:-1]]
+
+
+def read_sdc_dump(entries):
+    found = {"error": [], "unparsed": [], "undelayed": [], "unconnected": [], "slack": {}}
+    for kind, text in entries:
+        fields = text.split()
+        if kind == "slack" and len(fields) == 5:
+            name, setup, hold, delayed, connected = fields
+            found["slack"][name] = (float(setup), float(hold))
+            if delayed == "0":
+                found["undelayed"].append(name)
+            if connected == "0":
+                found["unconnected"].append(name)
+        elif kind == "error":
+            found["error"].append(text)
+        else:
+            found["unparsed"].append(f"{kind} {text}")
+    return found
+
+
+def check_sdc_views(args, corners, ports):
+    """Each SDC view in a plain timer session of its own, against the mode's constraints."""
+    libs = dict(args.libs)
+    references = dict(args.reference)
+    jobs = {}
+    with ThreadPoolExecutor(max_workers=args.sta_jobs) as pool:
+        for mode in args.modes:
+            for corner in corners:
+                view = os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc")
+                if os.path.isfile(view):
+                    jobs[("view", mode, corner)] = pool.submit(run_sdc_session, args, "view", mode, corner, view, libs[corner])
+                if corner in args.compare:
+                    jobs[("reference", mode, corner)] = pool.submit(run_sdc_session, args, "reference", mode, corner,
+                                                                    references[mode], libs[corner])
+    results = {key: job.result() for key, job in jobs.items()}
+    clocks = set(CLOCKS)
+    for mode in args.modes:
+        for corner in corners:
+            name = f"{args.top}_{mode}_{corner}.sdc"
+            path = os.path.join(args.views, name)
+            if not os.path.isfile(path):
+                continue
+            figures = [line for line in open(path) if re.match(r"^set_(input|output)_delay\b", line)]
+            loose = [line.strip() for line in figures
+                     if not re.match(r"^set_(input|output)_delay -clock \S+ -(max|min) -?[0-9.]+ \S", line)]
+            if loose:
+                fail(f"{name} gives {len(loose)} port delays that are not figures against a clock: {loose[0]}")
+            problem, entries = results[("view", mode, corner)]
+            if problem:
+                fail(f"the timer session of {name} {problem}")
+                continue
+            view = read_sdc_dump(entries)
+            if view["error"]:
+                fail(f"{name} does not read in a plain timer session: {view['error'][0]}")
+                continue
+            if view["unparsed"]:
+                fail(f"{name}: {len(view['unparsed'])} lines of the timer session were not understood: {view['unparsed'][0]}")
+                continue
+            undelayed = sorted(set(view["undelayed"]) - clocks)
+            if undelayed:
+                fail(f"{name} leaves {len(undelayed)} ports without their delay: {listed(undelayed)}")
+            unread = sorted(set(ports) - set(view["slack"]))
+            if unread:
+                fail(f"{name}: the timer gave no slack for {len(unread)} ports: {listed(unread)}")
+            if corner not in args.compare:
+                if not (undelayed or unread or loose):
+                    passed(f"{name} reads alone, every port with its delay")
+                continue
+            problem, entries = results[("reference", mode, corner)]
+            if problem:
+                fail(f"the timer session of the {mode} constraints at {corner} {problem}")
+                continue
+            reference = read_sdc_dump(entries)
+            if reference["error"] or reference["unparsed"] or not reference["slack"]:
+                fail(f"the {mode} constraints do not read at {corner}: {(reference['error'] + reference['unparsed'] + ['no slack'])[0]}")
+                continue
+            apart = []
+            worst = 0.0
+            for port, (setup, hold) in sorted(reference["slack"].items()):
+                if port not in view["slack"] or port in view["unconnected"]:
+                    continue
+                for kind, expected, found in (("setup", setup, view["slack"][port][0]), ("hold", hold, view["slack"][port][1])):
+                    if math.isinf(expected) or math.isinf(found):
+                        if expected != found:
+                            apart.append(f"{port} {kind} {found} against {expected}")
+                        continue
+                    worst = max(worst, abs(found - expected))
+                    if abs(found - expected) > args.slack_tolerance:
+                        apart.append(f"{port} {kind} {found:.2f} against {expected:.2f} ps")
+            if apart:
+                fail_each(apart, f"{name} port slack apart from the {mode} constraints: ",
+                          f"{name}: {{count}} more port slacks apart from the {mode} constraints")
+            elif not (undelayed or unread or loose):
+                passed(f"{name} reads alone, every port with its delay, port slacks within {worst:.3f} ps of the {mode} "
+                       f"constraints ({len(view['unconnected'])} unconnected or constant ports aside)")
+
+
 def side_of(box, width, height):
     sides = set()
     if box.left <= 0:
@@ -187,6 +307,20 @@ def read_layer_map(path):
     return layers
 
 
+def read_kit_layers(path):
+    layers = set()
+    for line in open(path):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 4 or not fields[2].isdigit() or not fields[3].isdigit():
+            raise ValueError(f"unread line in {path}: {line.strip()}")
+        layers.add((int(fields[2]), int(fields[3])))
+    if not layers:
+        raise ValueError(f"no layers in {path}")
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -206,6 +340,13 @@ def main():
     parser.add_argument("--grid-layers", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--sta", required=True)
+    parser.add_argument("--sdc-tcl", required=True)
+    parser.add_argument("--reference", nargs=2, action="append", metavar=("MODE", "SDC"), required=True)
+    parser.add_argument("--compare", nargs="+", default=["SS", "FF", "TT"])
+    parser.add_argument("--slack-tolerance", type=float, default=1.0)
+    parser.add_argument("--sta-jobs", type=int, default=6)
+    parser.add_argument("--kit-layer-map", required=True)
     args = parser.parse_args()
     args.views = os.path.abspath(args.views)
     os.makedirs(args.work, exist_ok=True)
@@ -216,7 +357,7 @@ def main():
     # views present
     expected_files = [f"{top}.lef", f"{top}.v", f"{top}.gds"]
     expected_files += [f"{top}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
-    expected_files += [f"{top}_{mode}.sdc" for mode in args.modes]
+    expected_files += [f"{top}_{mode}_{corner}.sdc" for mode in args.modes for corner in corners]
     absent = [name for name in expected_files if not os.path.isfile(os.path.join(args.views, name))
               or os.path.getsize(os.path.join(args.views, name)) == 0]
     if absent:
@@ -244,7 +385,7 @@ def main():
                     errors.add(key)
                     files = {"lef": f"{top}.lef", "liberty": f"{top}_{corner}.lib", "netlist": f"{top}.v",
                              "spef": f"{top}_{corner}.spef"}
-                    view_file = files.get(view, f"{top}_{view[4:]}.sdc")
+                    view_file = files.get(view, f"{top}_{view[4:]}_{corners[0]}.sdc")
                     fail(f"{view_file} does not read: {' '.join(fields[2:])}")
 
     # abstract
@@ -307,13 +448,14 @@ def main():
             clocks[fields[1]][fields[2]] = fields[4:]
     for mode in args.modes:
         if ("netlist", "") in errors:
-            fail(f"{top}_{mode}.sdc was not read, since the netlist did not link")
+            fail(f"{top}_{mode}_{corners[0]}.sdc was not read, since the netlist did not link")
         elif first and (f"sdc_{mode}", "") not in errors:
             wrong = [clock for clock in CLOCKS if clocks[mode].get(clock) != [clock]]
             if wrong:
-                fail(f"{top}_{mode}.sdc does not create {listed(wrong)} on its own port")
+                fail(f"{top}_{mode}_{corners[0]}.sdc does not create {listed(wrong)} on its own port")
             else:
-                passed(f"{top}_{mode}.sdc reads, clocks {' and '.join(CLOCKS)} on their ports")
+                passed(f"{top}_{mode}_{corners[0]}.sdc reads, clocks {' and '.join(CLOCKS)} on their ports")
+    check_sdc_views(args, corners, ports)
 
     if not lef_read:
         width = height = None
@@ -422,6 +564,28 @@ def check_layout(args, layout, ports, lef_pins, lef_shapes, width, height, notch
         fail(f"{top}.gds spans {box_text(bbox)} um, not the abstract's {width * UNIT:.3f} x {height * UNIT:.3f} um")
     else:
         passed(f"{top}.gds reads, top cell {top} of {box_text(bbox)} um")
+
+    # every layer named by the kit's layer map or the stream map of the flow
+    named = read_kit_layers(args.kit_layer_map) | set(layer_map.values())
+    used = 0
+    unnamed = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if cell.begin_shapes_rec(index).at_end():
+            continue
+        used += 1
+        if (info.layer, info.datatype) not in named:
+            shapes = cell.begin_shapes_rec(index)
+            count = 0
+            while not shapes.at_end():
+                count += 1
+                shapes.next()
+            unnamed[f"{info.layer}/{info.datatype}"] = count
+    if unnamed:
+        fail(f"{top}.gds has shapes on {len(unnamed)} layers that the kit's layer map does not name: "
+             f"{listed([f'{key} ({count} shapes)' for key, count in unnamed.items()], 8)}")
+    else:
+        passed(f"{top}.gds draws on {used} layers, each named by the kit's layer map")
 
     def region(name):
         index = layout.find_layer(*layer_map[name])

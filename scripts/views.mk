@@ -11,7 +11,7 @@ views_corner_libs = $(CORNER_LIBS_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$
 ECO_VIEWS = $(FLOW_BUILD)/views_eco
 ECO_VIEWS_SOURCE = $(abspath $(ECO_BUILD))/views_source
 
-eco-views: flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
+eco-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
 	@for file in $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules; do \
 	  test -s $$file || { echo "eco-views: $$file is missing, make eco writes it"; exit 1; }; \
 	done
@@ -35,9 +35,8 @@ eco-views: flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
 	    || { tail -20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
 	  first=0; \
 	done
+	$(call write_sdc_views,$(ECO_VIEWS))
 	cp $(ECO_VIEWS_SOURCE)/6_final.gds $(ECO_VIEWS)/$(TOP).gds
-	cp $(FLOW_SDC) $(ECO_VIEWS)/$(TOP)_func.sdc
-	cp $(FLOW_SHIFT_SDC) $(ECO_VIEWS)/$(TOP)_shift.sdc
 	cd $(ECO_VIEWS_SOURCE) && sha256sum 6_final.odb 6_final.gds > $(ECO_VIEWS)/source.sha256
 	@ls $(ECO_VIEWS)
 
@@ -47,15 +46,20 @@ VIEWS_CHECKS = $(BUILD)/views_check
 VIEWS_SIGNAL_LAYERS = M1 M2 M3 M4 M5 M6 M7
 VIEWS_GRID_LAYERS = M8 M9
 VIEWS_MEMORY = fakeram_256x128
+# the kit's own layer map, beside the stream map of the flow's KLayout technology
+PDK_ROOT ?= /opt/pdk
+VIEWS_KIT_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 VIEWS_SITE = $(shell sed -n 's/^export PLACE_SITE *?*= *//p' $(FLOW_PLATFORM)/config.mk)
 
 check_views = $(VIEWS_PYTHON) scripts/check_views.py --views $(1) --top $(TOP) --rtl rtl/$(TOP).sv \
 	--config flow/config.mk --pnr '$(VIEWS_RUN)' --tcl scripts/check_views.tcl --lefs '$(FLOW_LEFS)' \
 	$(foreach corner,SS FF TT,--libs $(corner) '$(call views_corner_libs,$(corner))') \
 	--layer-map $(FLOW_PLATFORM)/KLayout/asap7.lyt --site '$(VIEWS_SITE)' --memory $(VIEWS_MEMORY) \
-	--signal-layers $(VIEWS_SIGNAL_LAYERS) --grid-layers $(VIEWS_GRID_LAYERS) --work $(VIEWS_CHECKS)/$(2)
+	--signal-layers $(VIEWS_SIGNAL_LAYERS) --grid-layers $(VIEWS_GRID_LAYERS) --work $(VIEWS_CHECKS)/$(2) \
+	--sta '$(STA)' --sdc-tcl scripts/check_sdc_view.tcl --kit-layer-map $(VIEWS_KIT_LAYER_MAP) \
+	--reference func constraints/func.sdc --reference shift constraints/shift.sdc
 
-check-views: scripts/check_views.py scripts/check_views.tcl | flow-tool
+check-views: scripts/check_views.py scripts/check_views.tcl scripts/check_sdc_view.tcl | flow-tool
 	@$(call check_views,$(VIEWS_DIR),$(notdir $(patsubst %/,%,$(VIEWS_DIR))))
 
 # bad copies of the views in VIEWS_DIR
@@ -63,10 +67,11 @@ check-views: scripts/check_views.py scripts/check_views.tcl | flow-tool
 # covered. The reference must pass, and each bad copy must fail with the finding of its fault.
 VIEWS_FAULTS = $(BUILD)/views_faults
 
-check-views-faults: tests/own/views_faults.py scripts/check_views.py scripts/check_views.tcl | flow-tool
+check-views-faults: tests/own/views_faults.py scripts/check_views.py scripts/check_views.tcl scripts/check_sdc_view.tcl | flow-tool
 	@rm -rf $(VIEWS_FAULTS)
 	@$(VIEWS_PYTHON) tests/own/views_faults.py --views $(VIEWS_DIR) --out $(VIEWS_FAULTS) --top $(TOP) \
-	  --config flow/config.mk --lefs $(FLOW_LEFS) --site '$(VIEWS_SITE)' --signal-layers $(VIEWS_SIGNAL_LAYERS)
+	  --config flow/config.mk --lefs $(FLOW_LEFS) --site '$(VIEWS_SITE)' --signal-layers $(VIEWS_SIGNAL_LAYERS) \
+	  --mode-sdc func constraints/func.sdc --mode-sdc shift constraints/shift.sdc
 	@status=0; for copy in $$(cat $(VIEWS_FAULTS)/copies.txt); do \
 	  $(call check_views,$(VIEWS_FAULTS)/$$copy,faults/$$copy) > $(VIEWS_FAULTS)/$$copy.log 2>&1; \
 	  result=$$?; \

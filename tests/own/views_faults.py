@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--site", required=True)
     parser.add_argument("--signal-layers", nargs="+", required=True)
+    parser.add_argument("--mode-sdc", nargs=2, action="append", metavar=("MODE", "SDC"), required=True)
     args = parser.parse_args()
     top = args.top
     views = os.path.abspath(args.views)
@@ -167,6 +168,27 @@ def main():
     layout.top_cell().shapes(layout.layer(20, 0)).insert(box)
     copies["gds_metal_in_notch"] = {f"{top}.lef": reference, f"{top}.gds": layout}
     expect["gds_metal_in_notch"] = rf"^FAIL {top}\.gds has shapes in the notch: layer 20/0"
+
+    # SDC views: the mode's own constraints, which source the sign-off installation; a port
+    # without its delay; and one budget 5 ps off
+    mode_sdc = dict(args.mode_sdc)
+    copies["sdc_sourced"] = {f"{top}.lef": reference, f"{top}_func_SS.sdc": open(mode_sdc["func"]).read()}
+    expect["sdc_sourced"] = rf"^FAIL {top}_func_SS\.sdc does not read in a plain timer session: .*sources"
+    view = open(os.path.join(views, f"{top}_func_FF.sdc")).read()
+    copies["sdc_delay_missing"] = {f"{top}.lef": reference, f"{top}_func_FF.sdc": re.sub(r"^set_output_delay .*\[get_ports dbk_ready\]\n", "", view, flags=re.M)}
+    expect["sdc_delay_missing"] = rf"^FAIL {top}_func_FF\.sdc leaves 1 ports without their delay: dbk_ready"
+    view = open(os.path.join(views, f"{top}_func_SS.sdc")).read()
+    line = re.search(r"^set_input_delay -clock clk -max ([0-9.]+) (\[get_ports \{src_valid .*)$", view, re.M)
+    shifted = f"set_input_delay -clock clk -max {float(line.group(1)) + 5:.2f} {line.group(2)}"
+    copies["sdc_figure_off"] = {f"{top}.lef": reference, f"{top}_func_SS.sdc": view[:line.start()] + shifted + view[line.end():]}
+    expect["sdc_figure_off"] = rf"^FAIL {top}_func_SS\.sdc port slack apart from the func constraints: src_"
+
+    # a rectangle on a layer that the kit does not name, as the placement blockage once came out
+    layout = kdb.Layout()
+    layout.read(os.path.join(views, f"{top}.gds"))
+    layout.top_cell().shapes(layout.layer(31, 0)).insert(kdb.DBox(notch_x, notch_y, width, height))
+    copies["gds_unnamed_layer"] = {f"{top}.lef": reference, f"{top}.gds": layout}
+    expect["gds_unnamed_layer"] = rf"^FAIL {top}\.gds has shapes on 1 layers that the kit's layer map does not name: 31/0"
 
     for copy, replaced in copies.items():
         folder = os.path.join(args.out, copy)
