@@ -132,3 +132,40 @@ vt-share: scripts/vt_share.tcl
 	status=$$?; \
 	grep '^vt-share' $(CHECKS)/vt_share.log || tail -20 $(CHECKS)/vt_share.log; \
 	exit $$status
+
+# Power of each database at SS, TT and FF with the workload's activity from that database's
+# last sign-off run, which must be in place. The memories' typical view serves every corner.
+POWER_OUT = $(BUILD)/power
+POWER_DATABASES = frozen eco
+POWER_RUN = $(PNR) -no_init -threads 2 -exit
+power_signoff = $(SIGNOFF_OUT)/$(1)/activity/activity.tcl $(SIGNOFF_OUT)/$(1)/report.json
+POWER_frozen = $(FLOW_RESULTS)/6_final.odb $(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/rcx_patterns.rules \
+	$(call power_signoff,$(TOP))
+POWER_eco = $(ECO_RESULTS)/6_final.odb $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules \
+	$(call power_signoff,$(TOP)_eco)
+
+power-corners: scripts/power_corners.py scripts/power_corners.tcl | flow-tool
+	@python3 scripts/power_corners.py --pnr '$(POWER_RUN)' --tcl scripts/power_corners.tcl --sdc constraints/func.sdc \
+	  --limits signoff/$(TOP).limits.toml --out $(POWER_OUT) \
+	  --corner SS '$(CORNER_LIBS_slow)' --corner TT '$(CORNER_LIBS_typical)' --corner FF '$(CORNER_LIBS_fast)' \
+	  $(foreach database,$(POWER_DATABASES),--database $(database) $(POWER_$(database)))
+
+# bad inputs for power-corners, each of which must fail it: the frozen database's activity cut to
+# its first 20,000 entries, and limits that give the memories no stated power
+POWER_FAULTS = $(BUILD)/power_faults
+power_faults_run = python3 scripts/power_corners.py --pnr '$(POWER_RUN)' --tcl scripts/power_corners.tcl \
+	--sdc constraints/func.sdc --out $(POWER_FAULTS)/$(1) --corner TT '$(CORNER_LIBS_typical)' --limits $(2) \
+	--database frozen $(wordlist 1,3,$(POWER_frozen)) $(3) $(lastword $(POWER_frozen)) > $(POWER_FAULTS)/$(1).log 2>&1
+
+power-corners-faults: scripts/power_corners.py scripts/power_corners.tcl | flow-tool
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)
+	@head -n 20000 $(word 4,$(POWER_frozen)) > $(POWER_FAULTS)/activity_cut.tcl
+	@sed 's/^\(macro_mw\.[a-z0-9_]*\) = .*/\1 = 0.0/' signoff/$(TOP).limits.toml > $(POWER_FAULTS)/limits_unstated.toml
+	@status=0; \
+	if $(call power_faults_run,activity_cut,signoff/$(TOP).limits.toml,$(POWER_FAULTS)/activity_cut.tcl); then \
+	  echo "activity_cut: power-corners passed"; status=1; \
+	else grep '^FAIL' $(POWER_FAULTS)/activity_cut.log | sed 's/^/activity_cut: /'; fi; \
+	if $(call power_faults_run,memories_unstated,$(POWER_FAULTS)/limits_unstated.toml,$(word 4,$(POWER_frozen))); then \
+	  echo "memories_unstated: power-corners passed"; status=1; \
+	else grep '^FAIL' $(POWER_FAULTS)/memories_unstated.log | sed 's/^/memories_unstated: /'; fi; \
+	test $$status -eq 0 && echo "power-corners failed on both bad inputs"
