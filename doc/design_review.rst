@@ -181,7 +181,8 @@ Layout and kit update
 
 The signed-off layout and the kit-update ECO were read against the requirements
 in the same way. Rows LR1 to LR3 come from that reading before the ECO, LR4 to
-LR8 from the ECO and the hand-off views. A row with no fix says why.
+LR8 from the ECO and the hand-off views, and LR9 to LR11 from a reading of the
+release 1.0 hand-off as chip integration reads it. A row with no fix says why.
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +243,52 @@ LR8 from the ECO and the hand-off views. A row with no fix says why.
      - The later file is left out, as in the flow.
      - ECO 02 timing at FF
    * - LR7
-     - The drop analysis takes the memories at their stated 33.6 mW, while
-       the workload run gives 71.0 mW from their typical-only view.
+     - The drop analysis was described as taking the memories at their stated
+       33.6 mW against 71.0 mW from the workload. Sign-off's 71.0 mW is the
+       sum of both: 37.4 mW from the typical-only view under the workload and
+       the stated power, which it adds to each memory.
      - Low
      - None. The requirements state the memories' power for the IR analysis,
        and their timing views are typical-only, so the workload figure is an
-       estimate too.
-     - Sign-off drop at the stated power
+       estimate too. The integration notes give both parts.
+     - ``make power-corners``, memory rows
    * - LR8
      - The SDC views call the sign-off installation's procedure for the mean
        clock arrival, which an SoC timing run may not have.
      - Low
-     - None in the views. The integration notes say so, and give each port's
-       budget in figures.
-     - Integration notes, Port budgets
+     - Closed by LR9.
+     - LR9
+   * - LR9
+     - The SDC views of both databases were copies of the mode constraints,
+       which source the sign-off installation's procedure for the mean clock
+       arrival. A timer session without that file stops at the first line
+       that sources it, so the SoC cannot read them.
+     - Medium
+     - One SDC view for each mode and corner, with every port delay a figure
+       against the clock port: the budget plus the reference register's late
+       arrival for setup and its early arrival for hold, timed from the views'
+       own netlist and SPEF.
+     - ``make check-views`` on both view sets: each view read alone, every
+       port with its delay, port slacks within 1 ps of the mode constraints
+       at SS, TT and FF; ``make check-views-faults`` (a sourcing view, a lost
+       delay, a budget 5 ps off)
+   * - LR10
+     - The final GDS of both databases held the notch's placement blockage on
+       layer 31/0, which the kit's layer map does not name, so the SoC's merge
+       would carry an unknown layer.
+     - Low
+     - The GDS merge reads a copy of the flow's KLayout technology that leaves
+       the DEF's placement blockages out. The DEFs stay the same, and both
+       databases are signed off again on the new GDS.
+     - ``make check-views`` (failed on the release 1.0 GDS);
+       ``make check-views-faults`` (a shape on 31/0); release 1.0.1 sign-off
+   * - LR11
+     - Power was measured at TT only, the one corner that sign-off's power
+       check takes, so the integration notes left SS and FF blank, and the
+       leakage at SS, at 100 C, was unknown.
+     - Medium
+     - ``make power-corners`` measures both databases at SS, TT and FF with
+       the workload's activity, by group and by kind, and runs in
+       ``make signoff``.
+     - ``make power-corners``: every corner and group, the activity's
+       annotated share, and agreement with sign-off's TT figure within 2%

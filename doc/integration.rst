@@ -149,6 +149,32 @@ uncertainty. In shift mode every port has 4000 ps outside, on ``reg_clk`` for ``
 ``reg_rst_n`` and on ``clk`` for the others. Every output comes from a register, and no input
 reaches an output without one.
 
+The SDC views (Views section) give the same budgets as figures against the clock ports, one file
+for each mode and corner, so that they read in a timer session with nothing but the views. Each
+adds the clock arrival at one register, the one nearest the mean arrival at every corner: its
+late arrival in setup checks and its early arrival in hold checks. An input's maximum delay is
+therefore the outside budget plus the late arrival, and its minimum delay the early arrival. An
+output's maximum delay is the outside budget less the late arrival, and its minimum delay the
+negative early arrival. The arrivals below are those of func mode, in ps. Shift mode has other
+reference registers of ``clk``, whose arrivals differ from these by at most 1.0 ps in the frozen
+design and 0.9 ps in the ECO's.
+
+=======  ==========  ==============  ==============  ==============  ==============
+Corner   Clock       Frozen early    Frozen late     ECO early       ECO late
+=======  ==========  ==============  ==============  ==============  ==============
+SS       ``clk``     317.86          361.75          325.53          370.02
+SS       ``reg_clk`` 318.06          361.43          320.83          364.50
+TT       ``clk``     236.51          268.89          241.20          275.37
+TT       ``reg_clk`` 237.67          269.72          239.66          271.91
+FF       ``clk``     189.70          216.25          193.88          220.65
+FF       ``reg_clk`` 192.07          217.34          193.70          219.03
+=======  ==========  ==============  ==============  ==============  ==============
+
+For example, the deblocked stream's inputs of the ECO's views at SS have a maximum delay of
+320 + 370.02 = 690.02 ps against ``clk`` at its port, and ``dbk_ready`` a maximum output delay of
+320 - 370.02 = -50.02 ps. The figures were written by ``make views`` and ``make eco-views`` from
+the final DEFs 48c2a4d7 and c0bf071e, whose checksums release 1.0.1 gives.
+
 At sign-off the port registers of ``clk`` lay within 24.4 ps of the mean arrival at SS, against
 45.5 ps allowed (run record Sign-off 01). The worst slack over both modes and all three corners
 was +20.6 ps for setup at SS and +6.8 ps for hold at FF (run record Sign-off 03, commit b955edc),
@@ -238,30 +264,88 @@ VSS    13.0 mV  1.86%           3%
 Power
 -----
 
-Power was measured on the sustained workload run of the testbench (``test=workload``) at one
-corner.
+Power is measured on the sustained workload run of the testbench (``test=workload``), with the
+activity that each database's sign-off run takes from it, at all three corners, by
+``make power-corners``. Each corner is extracted from the final database with its extraction
+rules (the kit's as installed for the frozen design, the updated ones for the ECO's). The groups
+are the timer's: memories, the clock network (tree buffers and clock gates), registers, and the
+other logic. The memories have a typical-only view, which serves every corner, so their figures
+at SS and FF are estimates. Sign-off's power figure adds to each memory its stated power (3.0 mW
+for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total below does the same.
 
-.. list-table::
+.. list-table:: Power in mW, workload at 1.1 GHz
    :header-rows: 1
-   :widths: 12 14 14 60
+   :widths: 22 13 13 13 13 13 13
 
-   * - Corner
-     - Total
-     - Memories
-     - Run
-   * - TT
-     - 97.2 mW
-     - 71.0 mW
-     - Sign-off 01, commit 96d9199. Sign-off 03 at b955edc gave the same total of 97.243 mW.
-   * - SS
-     -
-     -
-     - Not measured
-   * - FF
-     -
-     -
-     - Not measured
+   * - Group
+     - Frozen SS
+     - Frozen TT
+     - Frozen FF
+     - ECO SS
+     - ECO TT
+     - ECO FF
+   * - Memories, typical view
+     - 37.45
+     - 37.45
+     - 37.45
+     - 37.48
+     - 37.48
+     - 37.49
+   * - Memories, stated
+     - 33.60
+     - 33.60
+     - 33.60
+     - 33.60
+     - 33.60
+     - 33.60
+   * - Clock network
+     - 4.85
+     - 6.07
+     - 8.06
+     - 4.94
+     - 6.18
+     - 8.19
+   * - Registers
+     - 10.11
+     - 12.50
+     - 15.98
+     - 10.26
+     - 12.69
+     - 16.22
+   * - Other logic
+     - 6.83
+     - 8.00
+     - 10.36
+     - 8.08
+     - 9.36
+     - 12.14
+   * - Total
+     - 92.83
+     - 97.62
+     - 105.44
+     - 94.36
+     - 99.31
+     - 107.63
+   * - Internal, switching, leakage
+     - 48.74, 8.49, 2.00
+     - 51.63, 10.79, 1.61
+     - 56.54, 13.72, 1.59
+     - 49.24, 9.41, 2.11
+     - 52.12, 11.97, 1.63
+     - 57.21, 15.23, 1.60
+   * - Standard-cell leakage
+     - 0.45
+     - 0.064
+     - 0.041
+     - 0.56
+     - 0.080
+     - 0.051
 
+The internal, switching and leakage parts exclude the stated memory power. At TT the totals lie
+0.39% (frozen) and 0.43% (ECO) above sign-off's power figures of 97.24 and 98.89 mW, with
+parasitics from the project's own extraction. The figures come from ``make power-corners`` on
+the activity of the sign-off runs of release 1.0.1 (run record Release 1.0.1). The leakage at SS,
+at 100 C, is about seven times that at TT.
 
 Scan
 ----
@@ -359,10 +443,11 @@ record, and both sets passed ``make check-views`` (commit 32e6b5a for the frozen
      - Netlist of the layout, with the scan chains and the physical-only cells
    * - ``cdef_search_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Extracted parasitics, one file for each corner
-   * - ``cdef_search_func.sdc``, ``cdef_search_shift.sdc``
-     - Copies of the block's constraints, one file for each mode
+   * - ``cdef_search_func_SS.sdc`` and the rest, one file for each mode and corner
+     - The block's constraints with every port delay as a figure against its clock port, read
+       without the sign-off installation (Port budgets section)
    * - ``cdef_search.gds``
-     - The merged layout with the cells' own layouts and pin labels
+     - The merged layout with the cells' own layouts and pin labels, on the kit's layers only
    * - ``cdef_search.def``
      - The placed and routed design
 
@@ -371,10 +456,19 @@ propagated clocks. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C
 
 ``make check-views`` reads a set back (``VIEWS_DIR=build/flow/views_eco`` for the ECO's). The LEF
 and each Liberty are read into the timer, and the netlist is linked against the kit's LEF and
-Liberty and the block's LEF, with each corner's SPEF and each mode's SDC. The GDS is read into
+Liberty and the block's LEF, with each corner's SPEF. Each SDC view is read in a plain OpenSTA
+session of its own with the kit's Liberty, the netlist and that corner's SPEF, in which a view
+that sources another file fails, and its port slacks are compared with those of the mode's own
+constraints, read as sign-off reads them, on the same netlist and SPEF. The GDS is read into
 KLayout. The check fails in these cases:
 
 - A view is missing or does not read, or a loaded net has no parasitics.
+- An SDC view sources another file, gives a port delay other than as a figure against a clock,
+  leaves a port without its delay, or gives a port slack more than 1 ps from the mode's own
+  constraints at any corner. Ports that are unconnected or held by case analysis have no path
+  and are left out of the comparison.
+- The GDS has a shape on a layer and datatype that neither the kit's layer map nor the flow's
+  stream map (which adds the die area, 235/0) names.
 - The port list of the LEF, a Liberty or the netlist differs from the RTL's.
 - A pin lies off its side or layer, or its GDS label lies off its LEF pin.
 - A shape of the LEF, or a cell, wire or via of the GDS, enters the notch.
@@ -393,16 +487,15 @@ The memories have a typical-only timing view (0.7 V, 25 C). Every path into or o
 their part of the SS and FF timing models, and their share of power and drop are estimates. The
 constraints give the memories a 10% delay derate, twice that of the cells.
 
-The drop analysis takes the memories at their stated power (3.0 mW for each 256x128 and 1.8 mW
-for each 256x64, 33.6 mW for the twelve), while the workload power at TT gives 71.0 mW in the
-memories from their typical view (run record Sign-off 01).
+Sign-off's power figure counts 71.0 mW in the memories at TT: 37.4 mW from their typical view
+under the workload, and their stated power of 33.6 mW, which it adds (run record Sign-off 01 and
+the Power section).
 
 The timing models cover func mode only. Shift mode is timed from the netlist, the SPEF and the
 shift constraints.
 
-The SDC views read the procedure ``at_mean_arrival`` from the sign-off installation
-(``/opt/signoff/sdc.tcl``), which sets each port delay against the register nearest the mean
-clock arrival. An SoC timing run needs that file or an equivalent procedure.
+The SDC views hold each corner's clock arrival in their port delays, so they are valid for the
+database that they were written from. A change of the clock tree needs new views.
 
 The kit has no LVS deck. Sign-off therefore traced the metal and vias of the GDS to the cells'
 pins and extracted no device (run record Sign-off 01). The kit has no antenna rules either, and
@@ -411,6 +504,5 @@ DRC checks windows of the die, and it ran its 258 rules with no violation (run r
 01). The flow's own KLayout deck, run whole and flat on an earlier GDS, was stopped before it
 finished (run record Route 06).
 
-The GDS holds one rectangle on layer 31/0, which the kit's layer map does not name. It covers the
-notch and 2.16 um beyond its two inner edges, and it is the placement blockage of the DEF carried
-into the GDS. The SoC's merge should drop it.
+The GDS merge leaves out the DEF's placement blockages, which hold nothing that the masks need.
+The notch's blockage came out on layer 31/0 up to release 1.0.

@@ -357,6 +357,18 @@ every one, and each check passed on the clean copy.
 The ECO also runs the frozen design's clock, SLVT, scan shift and reset checks on its own
 database, at the updated layer RC and extraction rules (``make eco-checks``).
 
+Two checks of the hand-off run outside sign-off's faults. ``make check-views`` reads a view set
+back, and ``make check-views-faults`` shows it failing on bad copies of one: a pin moved to the
+top edge, an obstruction in the notch, a hole in the core's cover, a port missing from the LEF and
+from a Liberty file, a Liberty file cut short, an unknown cell in the netlist, a net left out of
+a SPEF, a SPEF missing, metal in the notch of the GDS, a shape on an unnamed GDS layer, an SDC
+view that sources the sign-off installation, one that leaves a port without its delay, and one
+with a budget 5 ps off. ``make power-corners`` gives both databases' power at SS, TT and FF, and
+fails when a corner or group is missing, when the activity annotates under 95% of the pins, or
+when the TT total lies more than 2% from sign-off's. ``make power-corners-faults`` shows it
+failing on the frozen design's activity cut to its first 20,000 entries (8.1% of the pins
+annotated) and on limits that give the memories no stated power (34% under sign-off's figure).
+
 
 Not covered
 -----------
