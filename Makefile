@@ -120,13 +120,16 @@ ci:
 
 # Every level from a clean checkout to GDS, the frozen design and then its kit-update ECO:
 # each one's own checks and its whole sign-off run, then the power of both at every corner
-# with the activity of those runs. The runs go on when one fails, and the target fails if
-# any step did.
+# with the activity of those runs, and the hand-off views of both, read back. The steps go on
+# when one fails, and the target fails if any step did.
 signoff: final-def gds own-checks eco eco-checks
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
+	$(MAKE) --no-print-directory views eco-views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(FLOW_VIEWS)_eco || status=1; \
 	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V
