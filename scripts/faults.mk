@@ -45,3 +45,24 @@ fault-cells-moved:
 	$(FAULT_GUARD)
 	python3 tests/own/move_macro.py --cells $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/moved.def
 	mv $(ECO_BUILD)/moved.def $(ECO_RESULTS)/6_final.def
+
+# the same bad inputs for the leakage recovery's database
+.PHONY: fault-lp-moved fault-lp-banned fault-lp-clock-slew fault-lp-chain
+
+fault-lp-moved:
+	$(FAULT_GUARD)
+	python3 tests/own/move_macro.py --cells $(LP_RESULTS)/6_final.def $(LP_BUILD)/moved.def
+	mv $(LP_BUILD)/moved.def $(LP_RESULTS)/6_final.def
+
+fault-lp-banned:
+	$(FAULT_GUARD)
+	cp $(ECO_START_DEF) $(LP_RESULTS)/6_final.def
+	cp $(FLOW_RESULTS)/6_final.v $(LP_RESULTS)/6_final.v
+
+fault-lp-clock-slew:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(LP_RESULTS)/6_final.odb FAULT_KIND=clock_slew $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-lp-chain:
+	$(FAULT_GUARD)
+	$(MAKE) --no-print-directory $(LP_CHECK_VARIABLES) fault-chain

@@ -3,42 +3,49 @@ VIEWS_RUN = $(PNR) -no_init -threads $(VIEWS_THREADS) -exit
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views_corner_libs = $(CORNER_LIBS_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)))
 
-.PHONY: eco-views check-views check-views-faults
+.PHONY: eco-views lp-views check-views check-views-faults
 
-# hand-off views of the ECO at the updated layer RC and extraction rules
-# The ECO's database and GDS are copied and compared before any view is written, so that the
-# views come from one database even when the ECO runs again meanwhile.
-ECO_VIEWS = $(FLOW_BUILD)/views_eco
-ECO_VIEWS_SOURCE = $(abspath $(ECO_BUILD))/views_source
-
-eco-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
-	@for file in $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules; do \
-	  test -s $$file || { echo "eco-views: $$file is missing, make eco writes it"; exit 1; }; \
+# Hand-off views of a database that follows the kit update, at the updated layer RC and
+# extraction rules: $(1) the database's results, $(2) the views, $(3) a copy of the database.
+# The database and GDS are copied and compared before any view is written, so that the views
+# come from one database even when its stage runs again meanwhile.
+define write_updated_views
+	@for file in $(1)/6_final.odb $(1)/6_final.gds $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules; do \
+	  test -s $$file || { echo "$@: $$file is missing"; exit 1; }; \
 	done
-	@test $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_final.odb \
-	  || { echo "eco-views: the ECO's GDS is older than its database, so the ECO has not finished"; exit 1; }
-	rm -rf $(ECO_VIEWS) $(ECO_VIEWS_SOURCE)
-	mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_SOURCE)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS_SOURCE)/
+	@test $(1)/6_final.gds -nt $(1)/6_final.odb \
+	  || { echo "$@: the GDS is older than its database, so its stage has not finished"; exit 1; }
+	rm -rf $(2) $(3)
+	mkdir -p $(2) $(3)
+	cp $(1)/6_final.odb $(1)/6_final.gds $(3)/
 	@for file in 6_final.odb 6_final.gds; do \
-	  cmp -s $(ECO_RESULTS)/$$file $(ECO_VIEWS_SOURCE)/$$file \
-	    || { echo "eco-views: $(ECO_RESULTS)/$$file changed while it was copied"; exit 1; }; \
+	  cmp -s $(1)/$$file $(3)/$$file || { echo "$@: $(1)/$$file changed while it was copied"; exit 1; }; \
 	done
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(ECO_VIEWS)/view.sdc
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(2)/view.sdc
 	@first=1; for corner in SS FF TT; do \
 	  case $$corner in SS) libs="$(call views_corner_libs,SS)";; FF) libs="$(call views_corner_libs,FF)";; \
 	    *) libs="$(call views_corner_libs,TT)";; esac; \
-	  FLOW_DESIGN=$(ECO_VIEWS_SOURCE)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(ECO_VIEWS) \
+	  FLOW_DESIGN=$(3)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(2) \
 	  FLOW_RC=$(abspath $(ECO_KIT))/setRC.tcl FLOW_RCX=$(abspath $(ECO_KIT))/rcx_patterns.rules \
-	  FLOW_VIEW_SDC=$(ECO_VIEWS)/view.sdc FLOW_WRITE_SHARED=$$first \
-	  $(VIEWS_RUN) $(CURDIR)/flow/views.tcl > $(ECO_VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
+	  FLOW_VIEW_SDC=$(2)/view.sdc FLOW_WRITE_SHARED=$$first \
+	  $(VIEWS_RUN) $(CURDIR)/flow/views.tcl > $(2)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	  first=0; \
 	done
-	$(call write_sdc_views,$(ECO_VIEWS))
-	cp $(ECO_VIEWS_SOURCE)/6_final.gds $(ECO_VIEWS)/$(TOP).gds
-	cd $(ECO_VIEWS_SOURCE) && sha256sum 6_final.odb 6_final.gds > $(ECO_VIEWS)/source.sha256
-	@ls $(ECO_VIEWS)
+	$(call write_sdc_views,$(2))
+	cp $(3)/6_final.gds $(2)/$(TOP).gds
+	cd $(3) && sha256sum 6_final.odb 6_final.gds > $(2)/source.sha256
+	@ls $(2)
+endef
+
+ECO_VIEWS = $(FLOW_BUILD)/views_eco
+LP_VIEWS = $(FLOW_BUILD)/views_lp
+
+eco-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
+	$(call write_updated_views,$(ECO_RESULTS),$(ECO_VIEWS),$(abspath $(ECO_BUILD))/views_source)
+
+lp-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
+	$(call write_updated_views,$(LP_RESULTS),$(LP_VIEWS),$(abspath $(LP_BUILD))/views_source)
 
 # reading the views back
 VIEWS_DIR ?= $(FLOW_VIEWS)
