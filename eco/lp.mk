@@ -72,9 +72,10 @@ lp: $(LP_RESULTS)/6_final.gds
 lp-timing: $(LP_RESULTS)/6_final.def eco/timing.tcl | flow-tool
 	$(call eco_timing,$(LP_RESULTS)/6_final.odb,lp)
 
-lp-picture: $(LP_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(FLOW_PICTURES)/lp-layout.png \
-	openroad -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+# The layout is the kit-update database's, so its picture is a map of the thresholds: grey RVT,
+# blue LVT and red SLVT where kept, green where swapped.
+lp-picture: $(LP_RESULTS)/6_final.def scripts/vt_map.py
+	python3 scripts/vt_map.py $(LP_START_DEF) $< $(FLOW_PICTURES)/lp-thresholds.png
 
 # The recovery's own checks: nothing moved, added, removed or rewired against the kit-update
 # database, no banned cell, and the frozen design's clock, threshold, scan and reset checks on

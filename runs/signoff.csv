@@ -27,3 +27,17 @@ cdef_search_eco,setup_slack_ns,0.017645
 cdef_search_eco,synth_cells,50667
 cdef_search_eco,timed_endpoints,43660
 cdef_search_eco,wire_length_um,480590
+cdef_search_lp,bench_sb_cycles,11310
+cdef_search_lp,cell_area_um2,8510.01
+cdef_search_lp,cells_placed_changed,0
+cdef_search_lp,core_area_um2,51735.3
+cdef_search_lp,die_area_um2,53775.8
+cdef_search_lp,excepted_endpoints,0
+cdef_search_lp,exceptions,2
+cdef_search_lp,hold_slack_ns,0.007263
+cdef_search_lp,period_ns,0.909
+cdef_search_lp,power_mw,98.6769
+cdef_search_lp,setup_slack_ns,0.016725
+cdef_search_lp,synth_cells,50667
+cdef_search_lp,timed_endpoints,43660
+cdef_search_lp,wire_length_um,480590
