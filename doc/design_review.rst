@@ -181,8 +181,9 @@ Layout and kit update
 
 The signed-off layout and the kit-update ECO were read against the requirements
 in the same way. Rows LR1 to LR3 come from that reading before the ECO, LR4 to
-LR8 from the ECO and the hand-off views, and LR9 to LR11 from a reading of the
-release 1.0 hand-off as chip integration reads it. A row with no fix says why.
+LR8 from the ECO and the hand-off views, LR9 to LR11 from a reading of the
+release 1.0 hand-off as chip integration reads it, and LR12 to LR13 from the
+leakage recovery. A row with no fix says why.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,23 @@ release 1.0 hand-off as chip integration reads it. A row with no fix says why.
        ``make signoff``.
      - ``make power-corners``: every corner and group, the activity's
        annotated share, and agreement with sign-off's TT figure within 2%
+   * - LR12
+     - A threshold swap slows paths that do not pass through the swapped
+       cell: the timer carries the worst input slew of every input through a
+       gate, so a slower driver on a side input slows the critical path. In a
+       trial the direction search's worst path fell from +5.7 to +1.0 ps at
+       SS in stage timing, with no swapped cell on it.
+     - High
+     - The recovery undoes the swaps of a round that lie on a path under the
+       guard band or, where none does, on the drivers of its cells' inputs, up
+       to three levels back.
+     - Run record LP 01: stage timing per round, and sign-off setup at SS
+   * - LR13
+     - A swap between thresholds must keep the cell's footprint, or the
+       placed and routed database no longer fits its cells.
+     - Medium
+     - ``make check-footprints`` compares size, site, symmetry, pin shapes
+       and obstructions of the three flavors of each cell; all 212 agree but
+       for their own implant layer, so none is left out.
+     - ``make check-footprints``, ``make check-footprints-faults`` (a pin
+       moved in a copy of the LVT LEF); sign-off's DRC and routing checks

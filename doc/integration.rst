@@ -47,17 +47,20 @@ the ``reg_clk`` tree so that the register file meets the core flops on the cross
 given below from the clock check of each database (run record ECO 02). Func and shift mode give
 the same figures.
 
-=========  ========  ========  ========  ========  ========  ========
-Clock      Frozen                        ECO
----------  ----------------------------  ----------------------------
-\          SS        TT        FF        SS        TT        FF
-=========  ========  ========  ========  ========  ========  ========
-clk        345.3 ps  256.5 ps  205.8 ps  353.3 ps  262.1 ps  210.1 ps
-reg_clk    344.1 ps  256.8 ps  206.9 ps  347.1 ps  258.9 ps  208.6 ps
-=========  ========  ========  ========  ========  ========  ========
+=========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Clock      Frozen                        ECO                           Recovered
+---------  ----------------------------  ----------------------------  ----------------------------
+\          SS        TT        FF        SS        TT        FF        SS        TT        FF
+=========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+clk        345.3 ps  256.5 ps  205.8 ps  353.3 ps  262.1 ps  210.1 ps  353.3 ps  262.1 ps  210.1 ps
+reg_clk    344.1 ps  256.8 ps  206.9 ps  347.1 ps  258.9 ps  208.6 ps  347.1 ps  258.9 ps  208.6 ps
+=========  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
-The frozen figures are taken with the kit's RC as installed, the ECO's with the updated RC. The
-memories' clock pins arrive up to 391 ps at SS in the ECO.
+The frozen figures are taken with the kit's RC as installed, the ECO's and the recovered
+database's with the updated RC (``make lp-checks`` for the recovered one). The leakage recovery
+changes no clock tree cell, and each of its 312 swapped registers has 0.014 to 0.028 fF less on
+its clock pin, so its figures equal the ECO's to 0.1 ps. The memories' clock pins arrive up to
+391 ps at SS in both.
 
 
 Resets
@@ -159,21 +162,24 @@ negative early arrival. The arrivals below are those of func mode, in ps. Shift 
 reference registers of ``clk``, whose arrivals differ from these by at most 1.0 ps in the frozen
 design and 0.9 ps in the ECO's.
 
-=======  ==========  ==============  ==============  ==============  ==============
-Corner   Clock       Frozen early    Frozen late     ECO early       ECO late
-=======  ==========  ==============  ==============  ==============  ==============
-SS       ``clk``     317.86          361.75          325.53          370.02
-SS       ``reg_clk`` 318.06          361.43          320.83          364.50
-TT       ``clk``     236.51          268.89          241.20          275.37
-TT       ``reg_clk`` 237.67          269.72          239.66          271.91
-FF       ``clk``     189.70          216.25          193.88          220.65
-FF       ``reg_clk`` 192.07          217.34          193.70          219.03
-=======  ==========  ==============  ==============  ==============  ==============
+=======  ==========  ========  ========  ========  ========  ========  ========
+Corner   Clock       Frozen              ECO                 Recovered
+-------  ----------  ------------------  ------------------  ------------------
+\        \           early     late      early     late      early     late
+=======  ==========  ========  ========  ========  ========  ========  ========
+SS       ``clk``     317.86    361.75    325.53    370.02    324.67    370.88
+SS       ``reg_clk`` 318.06    361.43    320.83    364.50    320.82    364.49
+TT       ``clk``     236.51    268.89    241.20    275.37    241.20    275.36
+TT       ``reg_clk`` 237.67    269.72    239.66    271.91    239.66    271.91
+FF       ``clk``     189.70    216.25    193.88    220.65    193.87    220.64
+FF       ``reg_clk`` 192.07    217.34    193.70    219.03    193.70    219.03
+=======  ==========  ========  ========  ========  ========  ========  ========
 
 For example, the deblocked stream's inputs of the ECO's views at SS have a maximum delay of
 320 + 370.02 = 690.02 ps against ``clk`` at its port, and ``dbk_ready`` a maximum output delay of
-320 - 370.02 = -50.02 ps. The figures were written by ``make views`` and ``make eco-views`` from
-the final DEFs 48c2a4d7 and c0bf071e, whose checksums release 1.0.1 gives.
+320 - 370.02 = -50.02 ps. The figures were written by ``make views``, ``make eco-views`` and
+``make lp-views`` from the final DEFs 48c2a4d7, c0bf071e and 2c083b1f (release 1.1 gives all
+three checksums). The recovered database has another reference register of ``clk`` at SS.
 
 At sign-off the port registers of ``clk`` lay within 24.4 ps of the mean arrival at SS, against
 45.5 ps allowed (run record Sign-off 01). The worst slack over both modes and all three corners

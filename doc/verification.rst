@@ -357,6 +357,17 @@ every one, and each check passed on the clean copy.
 The ECO also runs the frozen design's clock, SLVT, scan shift and reset checks on its own
 database, at the updated layer RC and extraction rules (``make eco-checks``).
 
+The leakage recovery has its own checks, each with a release fault in its configuration.
+``check-lp`` finds no cell added, removed or moved, no master changed but for its threshold,
+and no threshold lowered, and the NETS, SPECIALNETS, VIAS and blockage sections unchanged
+against the kit-update database; its fault moves one cell in ten by a site. ``lp-banned``
+counts xp33 cells, and fails on the frozen layout put in the recovered one's place. The clock
+and scan checks run on the recovered database (``lp-clock-check``, ``lp-scan-shift``), with the
+frozen design's faults planted there. ``check-footprints`` decides which cells may change
+threshold, and ``check-footprints-faults`` shows it leaving out a cell whose pin was moved in a
+copy of the LVT LEF. ``lp-targets`` holds the SS standard-cell leakage to 25% below the
+kit-update database's, on ``make power-corners``.
+
 Two checks of the hand-off run outside sign-off's faults. ``make check-views`` reads a view set
 back, and ``make check-views-faults`` shows it failing on bad copies of one: a pin moved to the
 top edge, an obstruction in the notch, a hole in the core's cover, a port missing from the LEF and
