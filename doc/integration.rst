@@ -5,8 +5,11 @@ CDEF Strength Search Engine Integration
 superblock of the AV1 encoder. It takes deblocked and source pixels on two 128-bit streams,
 returns squared errors on a 64-bit result stream and is configured over AXI4-Lite. Its outline
 is a rectangle with the upper-right corner cut away for the loop-restoration search block. The
-RTL and the outline are frozen at commit 96d9199, and the signed-off layout is the one that the
-Sign-off 03 run record describes (commit b955edc). The ports and registers are specified in the
+RTL and the outline are frozen at commit 96d9199. Three signed-off databases share that RTL: the
+frozen design (run record Sign-off 03, commit b955edc), its kit-update ECO (run record ECO 02) and
+the leakage recovery on the ECO (run record LP 01). The current hand-off is the recovered
+database, which has the kit update's cell list and extraction rules and the least leakage, with
+views written by ``make lp-views``. The ports and registers are specified in the
 CDEF Strength Search Engine Interface, and the design in the CDEF Strength Search Engine
 Specification.
 
@@ -162,18 +165,18 @@ negative early arrival. The arrivals below are those of func mode, in ps. Shift 
 reference registers of ``clk``, whose arrivals differ from these by at most 1.0 ps in the frozen
 design and 0.9 ps in the ECO's.
 
-=======  ==========  ========  ========  ========  ========  ========  ========
-Corner   Clock       Frozen              ECO                 Recovered
--------  ----------  ------------------  ------------------  ------------------
-\        \           early     late      early     late      early     late
-=======  ==========  ========  ========  ========  ========  ========  ========
-SS       ``clk``     317.86    361.75    325.53    370.02    324.67    370.88
-SS       ``reg_clk`` 318.06    361.43    320.83    364.50    320.82    364.49
-TT       ``clk``     236.51    268.89    241.20    275.37    241.20    275.36
-TT       ``reg_clk`` 237.67    269.72    239.66    271.91    239.66    271.91
-FF       ``clk``     189.70    216.25    193.88    220.65    193.87    220.64
-FF       ``reg_clk`` 192.07    217.34    193.70    219.03    193.70    219.03
-=======  ==========  ========  ========  ========  ========  ========  ========
+=======  ===========  ========  ========  ========  ========  ========  ========
+Corner   Clock        Frozen              ECO                 Recovered
+-------  -----------  ------------------  ------------------  ------------------
+\        \            early     late      early     late      early     late
+=======  ===========  ========  ========  ========  ========  ========  ========
+SS       ``clk``      317.86    361.75    325.53    370.02    324.67    370.88
+SS       ``reg_clk``  318.06    361.43    320.83    364.50    320.82    364.49
+TT       ``clk``      236.51    268.89    241.20    275.37    241.20    275.36
+TT       ``reg_clk``  237.67    269.72    239.66    271.91    239.66    271.91
+FF       ``clk``      189.70    216.25    193.88    220.65    193.87    220.64
+FF       ``reg_clk``  192.07    217.34    193.70    219.03    193.70    219.03
+=======  ===========  ========  ========  ========  ========  ========  ========
 
 For example, the deblocked stream's inputs of the ECO's views at SS have a maximum delay of
 320 + 370.02 = 690.02 ps against ``clk`` at its port, and ``dbk_ready`` a maximum output delay of
@@ -281,7 +284,7 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
 
 .. list-table:: Power in mW, workload at 1.1 GHz
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 19 9 9 9 9 9 9 9 9 9
 
    * - Group
      - Frozen SS
@@ -290,6 +293,9 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - ECO SS
      - ECO TT
      - ECO FF
+     - Recovered SS
+     - Recovered TT
+     - Recovered FF
    * - Memories, typical view
      - 37.45
      - 37.45
@@ -297,7 +303,13 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 37.48
      - 37.48
      - 37.49
+     - 37.48
+     - 37.48
+     - 37.49
    * - Memories, stated
+     - 33.60
+     - 33.60
+     - 33.60
      - 33.60
      - 33.60
      - 33.60
@@ -311,6 +323,9 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 4.94
      - 6.18
      - 8.19
+     - 4.94
+     - 6.18
+     - 8.19
    * - Registers
      - 10.11
      - 12.50
@@ -318,6 +333,9 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 10.26
      - 12.69
      - 16.22
+     - 10.19
+     - 12.65
+     - 16.17
    * - Other logic
      - 6.83
      - 8.00
@@ -325,6 +343,9 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 8.08
      - 9.36
      - 12.14
+     - 7.71
+     - 9.19
+     - 11.89
    * - Total
      - 92.83
      - 97.62
@@ -332,6 +353,9 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 94.36
      - 99.31
      - 107.63
+     - 93.92
+     - 99.10
+     - 107.33
    * - Internal, switching, leakage
      - 48.74, 8.49, 2.00
      - 51.63, 10.79, 1.61
@@ -339,6 +363,9 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 49.24, 9.41, 2.11
      - 52.12, 11.97, 1.63
      - 57.21, 15.23, 1.60
+     - 48.98, 9.39, 1.95
+     - 51.97, 11.93, 1.60
+     - 56.98, 15.17, 1.58
    * - Standard-cell leakage
      - 0.45
      - 0.064
@@ -346,11 +373,15 @@ for each 256x128 and 1.8 mW for each 256x64, 33.6 mW in all), and the total belo
      - 0.56
      - 0.080
      - 0.051
+     - 0.404
+     - 0.056
+     - 0.035
 
 The internal, switching and leakage parts exclude the stated memory power. At TT the totals lie
-0.39% (frozen) and 0.43% (ECO) above sign-off's power figures of 97.24 and 98.89 mW, with
-parasitics from the project's own extraction. The figures come from ``make power-corners`` on
-the activity of the sign-off runs of release 1.0.1 (run record Release 1.0.1). The leakage at SS,
+0.39% (frozen), 0.43% (ECO) and 0.43% (recovered) above sign-off's power figures of 97.24, 98.89
+and 98.68 mW, with parasitics from the project's own extraction. The frozen and ECO figures come
+from ``make power-corners`` on the activity of the sign-off runs of release 1.0.1 (run record
+Release 1.0.1), and the recovered database's from its sign-off run (run record LP 01). The leakage at SS,
 at 100 C, is about seven times that at TT.
 
 Scan
@@ -424,14 +455,16 @@ before any new commit, since a commit would otherwise copy the reset values.
 Views
 -----
 
-Two sets of hand-off views are written from the layout. The frozen design's views, made before
-the kit update, are written by ``make views`` into ``build/flow/views`` from the signed-off
+Three sets of hand-off views are written from the layout, one for each database. The frozen
+design's views, made before the kit update, are written by ``make views`` into ``build/flow/views`` from the signed-off
 database, with the kit's layer RC and extraction rules as installed. The ECO's views, made after
 the kit update, are written by ``make eco-views`` into ``build/flow/views_eco`` from the ECO's
 database, with the updated layer RC and extraction rules, which raise the unit wire capacitance
 of M1 to M7 by 10%. ``make eco-views`` copies the ECO's database first and records the checksums
 of the database and GDS that it used in ``source.sha256``. The ECO's figures are in the ECO's run
-record, and both sets passed ``make check-views`` (commit 32e6b5a for the frozen views).
+record. The recovered database's views are written by ``make lp-views`` into
+``build/flow/views_lp`` in the same way, and are the current hand-off. All three sets passed
+``make check-views`` (run records Release 1.0.1 and LP 01).
 
 .. list-table::
    :header-rows: 1
