@@ -122,4 +122,5 @@ view that sources the sign-off installation, a view without the delay of ``dbk_r
 budget 5 ps off (123 port slacks apart) and a shape on layer 31/0.
 
 Not run in the release: ``make check-views-faults`` and ``make power-corners-faults``, which
-were run in the working tree. CI's result is in the README.
+were run in the working tree. CI (``.ci/run``) passed its five steps in a clean clone of b5fdaf4,
+which records this release, with an empty ``HOME`` in 17 minutes.
