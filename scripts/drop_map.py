@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 import csv
-import struct
 import sys
-import zlib
+
+from png_picture import write_png
 
 voltage_file, supply, nominal, picture = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
 cell_um = 2.0
@@ -32,19 +32,5 @@ def colour(drop):
     share = drop / worst if worst > 0 else 0.0
     return (int(255 * share), int(255 * (1.0 - abs(2.0 * share - 1.0))), int(255 * (1.0 - share)))
 
-scale = 2
-lines = []
-for row in reversed(grid):
-    pixels = b''.join(bytes(colour(drop)) * scale for drop in row)
-    lines.extend([b'\x00' + pixels] * scale)
-
-def chunk(kind, data):
-    body = kind + data
-    return struct.pack('>I', len(data)) + body + struct.pack('>I', zlib.crc32(body) & 0xffffffff)
-
-with open(picture, 'wb') as target:
-    target.write(b'\x89PNG\r\n\x1a\n')
-    target.write(chunk(b'IHDR', struct.pack('>IIBBBBB', width * scale, height * scale, 8, 2, 0, 0, 0)))
-    target.write(chunk(b'IDAT', zlib.compress(b''.join(lines), 9)))
-    target.write(chunk(b'IEND', b''))
+write_png(picture, [[colour(drop) for drop in row] for row in reversed(grid)], 2)
 print(f'{picture}: {len(points)} points, worst drop {1000.0 * worst:.2f} mV in cells of {cell_um:.0f} um')

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import os
 import re
-import struct
 import sys
-import zlib
+
+from png_picture import write_png
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
-from def_reader import read_def  # noqa: E402
+from def_reader import is_macro, is_physical, read_def  # noqa: E402
 
 start_def, recovered_def, picture = sys.argv[1:4]
 cell_um = 1.5
@@ -14,19 +14,15 @@ flavor = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 start = read_def(start_def)["components"]
 design = read_def(recovered_def)
-left, bottom, right, top = design["die"][0], design["die"][1], design["die"][2], design["die"][3]
+left, bottom, right, top = design["die"][:4]
 width = int((right - left) / 1000 / cell_um) + 1
 height = int((top - bottom) / 1000 / cell_um) + 1
 
 # cells in each square of a grid, by what the recovery did to them
 counts = [[[0, 0, 0, 0] for _ in range(width)] for _ in range(height)]
-macros = []
 for name, (master, x, y, _, _) in design["components"].items():
-    if master.startswith("fakeram"):
-        macros.append((x, y))
-        continue
     after = flavor.search(master)
-    if after is None or re.match(r"(TAPCELL|FILLER|DECAP)", master):
+    if after is None or is_macro(master) or is_physical(master):
         continue
     before = flavor.search(start[name][0]).group(1)
     kind = 3 if before != after.group(1) else {"R": 0, "L": 1, "SL": 2}[after.group(1)]
@@ -46,19 +42,7 @@ def colour(square):
     return tuple(int(sum(shade[channel] * count for shade, count in zip(shades, square)) / total) for channel in range(3))
 
 
-scale = 3
-lines = b"".join((b"\x00" + b"".join(bytes(colour(square)) * scale for square in row)) * scale for row in counts)
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(picture, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width * scale, height * scale, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(lines, 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(picture, [[colour(square) for square in row] for row in counts], 3)
 totals = [sum(square[kind] for row in counts for square in row) for kind in range(4)]
 print(f"vt map {picture}: {width} x {height} squares of {cell_um} um; RVT {totals[0]}, LVT {totals[1]}, "
       f"SLVT {totals[2]} kept, {totals[3]} swapped")
