@@ -163,7 +163,7 @@ therefore the outside budget plus the late arrival, and its minimum delay the ea
 output's maximum delay is the outside budget less the late arrival, and its minimum delay the
 negative early arrival. The arrivals below are those of func mode, in ps. Shift mode has other
 reference registers of ``clk``, whose arrivals differ from these by at most 1.0 ps in the frozen
-design and 0.9 ps in the ECO's.
+design, 0.9 ps in the ECO's and 1.0 ps in the recovered database's.
 
 =======  ===========  ========  ========  ========  ========  ========  ========
 Corner   Clock        Frozen              ECO                 Recovered
