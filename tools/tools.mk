@@ -19,3 +19,6 @@ SIM_RANDOM_START = --two-state=random:SEED --two-state-module MODULE --two-state
 # mending of the last routing markers
 ECO_REPAIR_HOOK = tools/eco_repair.tcl
 ECO_ROUTE_FINISH = tools/route_finish.tcl
+
+# the router's own steps in the spare-cell ECO: nets kept to M2 and M3, and the wiring check
+SPARE_ROUTER_HOOKS = tools/spare_route.tcl
