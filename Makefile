@@ -64,6 +64,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include scripts/checks.mk
 -include eco/eco.mk
 -include eco/lp.mk
+-include eco/spare.mk
+-include eco/spare_checks.mk
 -include scripts/views.mk
 -include scripts/faults.mk
 

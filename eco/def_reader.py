@@ -61,3 +61,49 @@ def is_physical(master):
 
 def is_macro(master):
     return master.startswith("fakeram")
+
+
+def is_fill(master):
+    return re.match(r"(FILLER|DECAP)", master) is not None
+
+
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def read_nets(path):
+    """Map each net of the NETS section to its (instance, pin) pairs; a port is ("PIN", name)."""
+    nets = {}
+    pins = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not inside:
+                if stripped.startswith("NETS ") and stripped.endswith(";"):
+                    inside = True
+                continue
+            if stripped.startswith("END NETS"):
+                return nets
+            if stripped.startswith("- "):
+                fields = stripped.split(None, 2)
+                if len(fields) < 2 or fields[1] in nets:
+                    raise SystemExit(f"{path}: net not read: {stripped[:80]}")
+                pins = nets[fields[1]] = []
+                text = fields[2] if len(fields) > 2 else ""
+            elif pins is not None:
+                text = stripped
+            else:
+                continue
+
+            # connections end where the first property or the semicolon begins
+            end = min((index for index in (text.find("+"), text.find(";")) if index >= 0), default=None)
+            head = text if end is None else text[:end]
+            found = CONNECTION.findall(head)
+            if CONNECTION.sub("", head).strip():
+                raise SystemExit(f"{path}: net connection not read: {stripped[:80]}")
+            pins.extend(found)
+            if end is not None:
+                pins = None
+    if not inside:
+        raise SystemExit(f"{path}: no NETS section")
+    raise SystemExit(f"{path}: NETS section has no end")

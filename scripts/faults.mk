@@ -66,3 +66,14 @@ fault-lp-clock-slew:
 fault-lp-chain:
 	$(FAULT_GUARD)
 	$(MAKE) --no-print-directory $(LP_CHECK_VARIABLES) fault-chain
+
+# the frozen design's clock and scan checks on the spare-cell database
+.PHONY: fault-spare-clock-slew fault-spare-chain
+
+fault-spare-clock-slew:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(SPARE_RESULTS)/6_final.odb FAULT_KIND=clock_slew $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-spare-chain:
+	$(FAULT_GUARD)
+	$(MAKE) --no-print-directory $(SPARE_CHECK_VARIABLES) fault-chain

@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 set failed 0
 set expectations {}
 set traced [dict create]
+set on_chain [dict create]
 for { set chain 0 } { $chain < $::env(CHECK_CHAINS) } { incr chain } {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [expr { $port eq "NULL" ? "NULL" : [$port getNet] }]
@@ -85,6 +86,7 @@ for { set chain 0 } { $chain < $::env(CHECK_CHAINS) } { incr chain } {
     } else {
       incr flops
       incr inversions
+      dict set on_chain [$inst getName] $chain
     }
     set net [output_net $inst]
   }
@@ -98,6 +100,26 @@ for { set chain 0 } { $chain < $::env(CHECK_CHAINS) } { incr chain } {
   puts "chain $chain: $flops flops$latch_note, [expr { $parity ? "inverting" : "non-inverting" }]"
   lappend expectations "+length$chain=$flops +invert$chain=$parity"
   dict set traced $chain [expr { $flops + $latches }]
+}
+
+# Every scan flop is on a chain but the spare flops, which stay outside until a change uses
+# one.
+set spares 0
+set off_chain {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $on_chain [$inst getName]] } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+  } else {
+    lappend off_chain [$inst getName]
+  }
+}
+puts "chains: [dict size $on_chain] flops on the chains, $spares spare flops outside them"
+if { [llength $off_chain] } {
+  puts "chains: [llength $off_chain] scan flops on no chain, such as [lrange $off_chain 0 4]"
+  set failed 1
 }
 
 # lengths against the stitch report
