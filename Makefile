@@ -121,20 +121,21 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level from a clean checkout to GDS: the frozen design, its kit-update ECO and the
-# leakage recovery on that, each with its own checks and its whole sign-off run; then the power
-# of all three at every corner with the activity of those runs, the recovery's leakage target,
-# and the hand-off views of each, read back. The steps go on when one fails, and the target
-# fails if any step did.
-signoff: final-def gds own-checks eco eco-checks lp lp-checks
+# Every level from a clean checkout to GDS: the frozen design, its kit-update ECO, the leakage
+# recovery on that and the spare cells on the recovered database, each with its own checks and
+# its whole sign-off run; then the power of all four at every corner with the activity of those
+# runs, the recovery's leakage target, and the hand-off views of each, read back. The steps go
+# on when one fails, and the target fails if any step did.
+signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_lp || status=1; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_spare || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
 	$(MAKE) --no-print-directory lp-targets || status=1; \
-	$(MAKE) --no-print-directory views eco-views lp-views || status=1; \
-	for views in $(FLOW_VIEWS) $(FLOW_VIEWS)_eco $(FLOW_VIEWS)_lp; do \
+	$(MAKE) --no-print-directory views eco-views lp-views spare-views || status=1; \
+	for views in $(FLOW_VIEWS) $(FLOW_VIEWS)_eco $(FLOW_VIEWS)_lp $(FLOW_VIEWS)_spare; do \
 	  $(MAKE) --no-print-directory check-views VIEWS_DIR=$$views || status=1; \
 	done; \
 	exit $$status

@@ -182,8 +182,9 @@ Layout and kit update
 The signed-off layout and the kit-update ECO were read against the requirements
 in the same way. Rows LR1 to LR3 come from that reading before the ECO, LR4 to
 LR8 from the ECO and the hand-off views, LR9 to LR11 from a reading of the
-release 1.0 hand-off as chip integration reads it, and LR12 to LR13 from the
-leakage recovery. A row with no fix says why.
+release 1.0 hand-off as chip integration reads it, LR12 to LR13 from the
+leakage recovery, and LR14 to LR19 from the spare cells. A row with no fix says
+why.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,74 @@ leakage recovery. A row with no fix says why.
        for their own implant layer, so none is left out.
      - ``make check-footprints``, ``make check-footprints-faults`` (a pin
        moved in a copy of the LVT LEF); sign-off's DRC and routing checks
+   * - LR14
+     - A tie cell that drives many spare inputs has a long, loaded output net,
+       and a change that reuses one input must not leave the others floating
+       or break the tie's slew limit.
+     - Low
+     - Each cluster has its own TIEHI and TIELO cell, with 14 and 11 inputs
+       within the cluster, and a change cuts only the branch of the input
+       that it uses.
+     - ``make check-spare`` (every input on its own cluster's tie, no output
+       loaded; bad inputs: an input untied, an output loaded); sign-off's
+       electrical check (fanout, slew and capacitance)
+   * - LR15
+     - A spare flop on the clock tree would add clock power and load, change
+       the tree that the frozen table keeps and, with its scan pins open,
+       enter or break a chain.
+     - Medium
+     - The spare flop's clock, scan input and scan enable are tied low, so it
+       is no sink of the tree and stays outside the chains. A change that uses
+       it connects the clock and stitches the chain by metal.
+     - ``make spare-scan-shift`` (spare flops outside the chains, chain
+       lengths against the stitch report, all eight chains shift clean);
+       ``make spare-clock-check``; sign-off's frozen table (clock tree, with
+       the spare cells as its only exception)
+   * - LR16
+     - The detailed router moves neighbouring wires to make way for new ones,
+       and in a trial on the routed database it moved 60 nets, some up to
+       M4, which would change masks that a metal-only change later must keep.
+     - High
+     - The ties are routed in a session where every other net is held as
+       fixed special wiring, apart from nets on M1 to M3 within 2 um of a
+       cluster, which may move on M2 and M3 only. The routes are spliced into
+       the placed database, which is filled and checked again.
+     - Sign-off's frozen table (M4 to M9 and V3 to V9 unchanged), routing
+       and DRC checks; the splice's own check that every net it takes keeps
+       to M1 to M3
+   * - LR17
+     - A spare cell placed under wires that cannot move can lose its way into
+       a pin, or touch them with its own metal. In a trial five pins had no
+       access point, and the own M2 shapes of two flops touched a held M2
+       wire or came within its end-of-line keep-out.
+     - Medium
+     - Places under held wires on M1 and M2 cost more, and a spare cell's own
+       M1 and M2 shapes must keep 40 nm from them.
+     - The routing stages' marker and open counts (zero), sign-off's routing
+       and DRC checks
+   * - LR18
+     - The leakage recovery held its 15 ps guard band on the worst path of
+       each endpoint in the router's timer only. Other paths to the same
+       endpoint lost slack unseen: two paths to ``u_dir.s2_unit_sum[20]``
+       fell from 24.0 and 29.0 ps to 7.7 and 7.3 ps there, under the band
+       but above that endpoint's worst path (5.8 ps), and in sign-off one of
+       them became the endpoint's worst path, 1 ps below the old one (run
+       record Spare 01).
+     - Low
+     - None in the released recovery, which keeps +16.7 ps at SS in
+       sign-off. A later recovery should take several paths for each
+       endpoint.
+     - Run record Spare 01 (the paths traced in both timers)
+   * - LR19
+     - The spare-cell database is read back from a DEF, which does not carry
+       the layers' resistance and capacitance that the flow stores in the
+       database. The project's own extraction on it then read the clock
+       insertion 5.7 ps later and the clock-pin slew 3.6 ps higher than on
+       the recovered database, so the clock check, the views and the power
+       at every corner would not describe the signed-off layout.
+     - Medium
+     - The place stage writes the start database's layer values out and the
+       fill stage sets them again before the database is written.
+     - ``make spare-checks`` (clock figures equal to the recovered
+       database's at every corner, run record Spare 01)
+

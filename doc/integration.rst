@@ -5,11 +5,12 @@ CDEF Strength Search Engine Integration
 superblock of the AV1 encoder. It takes deblocked and source pixels on two 128-bit streams,
 returns squared errors on a 64-bit result stream and is configured over AXI4-Lite. Its outline
 is a rectangle with the upper-right corner cut away for the loop-restoration search block. The
-RTL and the outline are frozen at commit 96d9199. Three signed-off databases share that RTL: the
-frozen design (run record Sign-off 03, commit b955edc), its kit-update ECO (run record ECO 02) and
-the leakage recovery on the ECO (run record LP 01). The current hand-off is the recovered
-database, which has the kit update's cell list and extraction rules and the least leakage, with
-views written by ``make lp-views``. The ports and registers are specified in the
+RTL and the outline are frozen at commit 96d9199. Four signed-off databases share that RTL: the
+frozen design (run record Sign-off 03, commit b955edc), its kit-update ECO (run record ECO 02),
+the leakage recovery on the ECO (run record LP 01) and the spare cells on the recovered database
+(run record Spare 01). The current hand-off is the spare-cell database, which has the kit
+update's cell list and extraction rules, the recovered database's leakage and timing, and spare
+cells for metal-only changes (Spare cells section), with views written by ``make spare-views``. The ports and registers are specified in the
 CDEF Strength Search Engine Interface, and the design in the CDEF Strength Search Engine
 Specification.
 
@@ -62,7 +63,9 @@ reg_clk    344.1 ps  256.8 ps  206.9 ps  347.1 ps  258.9 ps  208.6 ps  347.1 ps 
 The frozen figures are taken with the kit's RC as installed, the ECO's and the recovered
 database's with the updated RC (``make lp-checks`` for the recovered one). The leakage recovery
 changes no clock tree cell, and each of its 312 swapped registers has 0.014 to 0.028 fF less on
-its clock pin, so its figures equal the ECO's to 0.1 ps. The memories' clock pins arrive up to
+its clock pin, so its figures equal the ECO's to 0.1 ps. The spare flops' clock pins are tied
+low, so the spare-cell database's figures equal the recovered database's (``make spare-checks``,
+run record Spare 01). The memories' clock pins arrive up to
 391 ps at SS in both.
 
 
@@ -182,7 +185,10 @@ For example, the deblocked stream's inputs of the ECO's views at SS have a maxim
 320 + 370.02 = 690.02 ps against ``clk`` at its port, and ``dbk_ready`` a maximum output delay of
 320 - 370.02 = -50.02 ps. The figures were written by ``make views``, ``make eco-views`` and
 ``make lp-views`` from the final DEFs 48c2a4d7, c0bf071e and 2c083b1f (release 1.1 gives all
-three checksums). The recovered database has another reference register of ``clk`` at SS.
+three checksums). The recovered database has another reference register of ``clk`` at SS. The
+spare-cell database's views (``make spare-views``, final DEF 536744e7) give the recovered
+database's arrivals within 0.04 ps in both modes, with another reference register of
+``reg_clk`` at SS, ``u_regs.err_clear[0]``, at 320.85 and 364.53 ps.
 
 At sign-off the port registers of ``clk`` lay within 24.4 ps of the mean arrival at SS, against
 45.5 ps allowed (run record Sign-off 01). The worst slack over both modes and all three corners
@@ -384,6 +390,12 @@ from ``make power-corners`` on the activity of the sign-off runs of release 1.0.
 Release 1.0.1), and the recovered database's from its sign-off run (run record LP 01). The leakage at SS,
 at 100 C, is about seven times that at TT.
 
+The spare-cell database's figures equal the recovered database's to 0.01 mW in every group at
+every corner, with 93.92, 99.10 and 107.33 mW in all at SS, TT and FF. Its 972 idle RVT cells
+raise the standard-cell leakage at SS from 0.4044 to 0.4056 mW, and by under 0.0002 mW at TT and
+FF (``make power-corners`` on the activity of its sign-off run, run record Spare 01, 0.43% above
+sign-off's 98.68 mW at TT).
+
 Scan
 ----
 
@@ -410,6 +422,130 @@ eight chains with no bit wrong (run record Sign-off 02, commit 06746ae, and ``ma
 b955edc as the Status section of the README records). In the RTL the scan inputs are unconnected
 and the scan outputs are tied to 0, and only the netlist view carries the chains. No test
 patterns beyond the shift pattern were generated.
+
+
+Spare cells
+-----------
+
+The spare-cell database carries 81 clusters of 12 cells for metal-only changes, added by
+``make spare`` to the recovered database with no other cell moved, resized or removed (run record
+Spare 01). A change made after the base layers can then take its gates and flops from a cluster
+near the logic that it mends and keep every base layer. Every spare cell and every spare tie net
+is named ``spare_<cluster>_<role>``, so a query for ``spare_*`` finds them all, and
+``spare_<cluster>_*`` finds one cluster.
+
+The mix follows the control logic, which a late fix is most likely to touch. In the synthesized
+netlist, the fan-in of the register file's, candidate scheduler's, result stream's and pixel
+writer's 3,341 registers holds 7,218 combinational cells (``scripts/spare_mix.py``). Their most
+used functions are OAI22 (40.0%), INV (19.9%), OAI32 (6.2%), AOI22 (5.3%), NOR2 (4.7%) and NAND2
+(3.9%), mostly the select logic of registers with enables. XNOR2 (21 cells) is used a little more
+than XOR2 (17), and BUF (19) is rare because repair adds the buffers later. A cluster therefore
+holds these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Role
+     - Cell
+     - Count
+     - Inputs tied to
+   * - ``oai22_a``, ``oai22_b``
+     - OAI22x1_ASAP7_75t_R
+     - 2
+     - ``spare_<n>_hi``
+   * - ``inv_a``, ``inv_b``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - ``spare_<n>_lo``
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - ``spare_<n>_hi``
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 1
+     - ``spare_<n>_hi``
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 1
+     - ``spare_<n>_lo``
+   * - ``xnor2``
+     - XNOR2x1_ASAP7_75t_R
+     - 1
+     - ``spare_<n>_lo``
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - ``spare_<n>_lo``
+   * - ``sdfh``
+     - SDFHx1_ASAP7_75t_R, the design's scan flop
+     - 1
+     - ``spare_<n>_lo`` (CLK, D, SE and SI)
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 2
+     - Drive ``spare_<n>_hi`` and ``spare_<n>_lo``
+
+Every cell is x1 or larger, since the xp33 cells are banned by the kit update, and the buffer's
+smallest drive is x2. ``eco/spare_mix.tsv`` holds the mix and the ties, and the script and the
+own checks read it from there.
+
+The spare cells are RVT. A metal-only change cannot alter a cell's threshold, so it is chosen
+now. Spare cells leak for the life of the part whether or not a change ever uses them, and RVT
+leaks least of the three flavors. RVT is also what the recovered database uses for 81% of its
+cells, so a gate taken from a cluster is as fast as the logic around it.
+
+Each cluster's TIEHI cell drives the 14 inputs of the OAI22, AOI22 and NAND2 cells, and its TIELO
+cell drives the 11 inputs of the others, the flop's among them. No spare input floats and none
+is tied to a rail directly, and every spare output is left unconnected. The spare flop's clock is
+tied low, along with its scan input and scan enable, and it stays outside the scan chains. It
+therefore draws no clock power, adds no load to the clock tree and leaves the chains and their
+test program as they are. A change that uses the flop connects its clock to the nearest leaf net
+of its clock tree, and stitches it into a chain, or leaves it out and records that, by metal.
+
+The clusters stand on a lattice turned by 45 degrees whose points lie 16 um apart in x and y
+with alternate points left out, so that every place in the core is within 16 um, Manhattan, of a
+point. A point gets a cluster where a standard cell lies nearest to it, and the cluster's cells
+settle in the fill's free sites nearest the point, widest first, away from wires on M1 and M2 of
+nets that also use M4 and up. Every standard cell, taps and fill aside, lies within 20 um,
+Manhattan, of the centre of a complete cluster (``make check-spare``: worst 18.25 um), so a
+change stays a short net at 1.1 GHz. The narrow channels between the memories get their own
+column of clusters, and the clusters on the right edge serve the port buffers there. No region
+gets extra clusters, since the control logic is spread over the core with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 81
+   * - Spare cells
+     - 972, 1.52% of the recovered database's 63,973 standard cells
+   * - Area of the spare cells
+     - 113.37 um2, 0.45% of the 25,384 um2 of rows
+   * - Fill that gave way, and fill placed again around the clusters
+     - 1,056 and 1,374 cells
+
+``doc/spare_clusters.tsv``, written by ``eco/spare.tcl`` through ``make spare-places``, gives
+each cluster's centre in um, and ``runs/spare-cells.png`` shows the clusters over the layout.
+
+A metal-only change finds a spare cell by its cluster. It picks the cluster whose centre in
+``doc/spare_clusters.tsv`` lies nearest the logic to be mended and takes the cell of the role
+that it needs, such as ``spare_31_nand2``. For each input that the change uses it cuts the cell's
+branch of ``spare_31_hi`` or ``spare_31_lo`` and connects the input to its new driver; inputs
+that the function does not use stay on their tie. The output is then routed to its loads. The
+cells stay where they are, and the routing may use any metal layer, since only the base layers
+are kept. The sign-off configuration of such a change compares with this database, with the
+cells that it uses named in its frozen table's exceptions.
+
+The clusters were placed and routed so that the recovered database keeps its timing and its
+upper layers. Their tie nets are routed on M2 and M3 in a session where every other wire is held
+as fixed shapes, and nets that keep to M1 to M3 within 2 um of a cluster may move on M2 and M3 to
+make way (23 did). M4 to M9 and V3 to V9 are unchanged against the recovered DEF (sign-off's
+frozen table, run record Spare 01).
 
 
 Software sequence
@@ -455,16 +591,18 @@ before any new commit, since a commit would otherwise copy the reset values.
 Views
 -----
 
-Three sets of hand-off views are written from the layout, one for each database. The frozen
-design's views, made before the kit update, are written by ``make views`` into ``build/flow/views`` from the signed-off
-database, with the kit's layer RC and extraction rules as installed. The ECO's views, made after
-the kit update, are written by ``make eco-views`` into ``build/flow/views_eco`` from the ECO's
-database, with the updated layer RC and extraction rules, which raise the unit wire capacitance
-of M1 to M7 by 10%. ``make eco-views`` copies the ECO's database first and records the checksums
-of the database and GDS that it used in ``source.sha256``. The ECO's figures are in the ECO's run
-record. The recovered database's views are written by ``make lp-views`` into
-``build/flow/views_lp`` in the same way, and are the current hand-off. All three sets passed
-``make check-views`` (run records Release 1.0.1 and LP 01).
+Four sets of hand-off views are written from the layout, one for each database. The frozen
+design's views, made before the kit update, are written by ``make views`` into
+``build/flow/views`` from the signed-off database, with the kit's layer RC and extraction rules as
+installed. The ECO's views, made after the kit update, are written by ``make eco-views`` into
+``build/flow/views_eco`` from the ECO's database, with the updated layer RC and extraction rules,
+which raise the unit wire capacitance of M1 to M7 by 10%. ``make eco-views`` copies the ECO's
+database first and records the checksums of the database and GDS that it used in
+``source.sha256``. The ECO's figures are in the ECO's run record. The recovered database's views
+are written by ``make lp-views`` into ``build/flow/views_lp`` and the spare-cell database's by
+``make spare-views`` into ``build/flow/views_spare`` in the same way, and the latter are the
+current hand-off. The first three sets passed ``make check-views`` (run records Release 1.0.1 and
+LP 01), and the spare-cell set passed it too (run record Spare 01).
 
 .. list-table::
    :header-rows: 1

@@ -368,13 +368,27 @@ threshold, and ``check-footprints-faults`` shows it leaving out a cell whose pin
 copy of the LVT LEF. ``lp-targets`` holds the SS standard-cell leakage to 25% below the
 kit-update database's, on ``make power-corners``.
 
+The spare cells have their own checks, each with a release fault in their configuration.
+``check-spare`` reads the spare-cell DEF against the recovered one and fails when a cluster lacks
+a cell of the mix or has one of the wrong master, when a spare input is off its cluster's tie net
+or a tie net loads anything else, when a spare output is loaded, when a standard cell lies more
+than 20 um, Manhattan, from the centre of every complete cluster, or when a start cell other than
+fill is moved, turned, resized or removed, a start net's connections change, or a cell other
+than fill and spares is added. Its faults remove one spare cell, untie one input, load one
+output with a design net, remove the cluster whose loss leaves a cell farthest away, and move one
+start cell by a site; ``make check-spare-faults`` plants all five in scratch copies. The frozen
+design's clock, SLVT, scan shift and reset checks run on the spare-cell database
+(``make spare-checks``). The scan check also fails on a scan flop that is on no chain and is no
+spare, so the spare flops are counted outside the chains while the chain lengths are held to the
+stitch report.
+
 Two checks of the hand-off run outside sign-off's faults. ``make check-views`` reads a view set
 back, and ``make check-views-faults`` shows it failing on bad copies of one: a pin moved to the
 top edge, an obstruction in the notch, a hole in the core's cover, a port missing from the LEF and
 from a Liberty file, a Liberty file cut short, an unknown cell in the netlist, a net left out of
 a SPEF, a SPEF missing, metal in the notch of the GDS, a shape on an unnamed GDS layer, an SDC
 view that sources the sign-off installation, one that leaves a port without its delay, and one
-with a budget 5 ps off. ``make power-corners`` gives both databases' power at SS, TT and FF, and
+with a budget 5 ps off. ``make power-corners`` gives every database's power at SS, TT and FF, and
 fails when a corner or group is missing, when the activity annotates under 95% of the pins, or
 when the TT total lies more than 2% from sign-off's. ``make power-corners-faults`` shows it
 failing on the frozen design's activity cut to its first 20,000 entries (8.1% of the pins

@@ -32,7 +32,8 @@ SPARE_LINES_place = echo 'SPARE_PITCH=$(SPARE_PITCH) SPARE_STEP=$(SPARE_STEP) SP
 SPARE_INPUTS_route = $(SPARE_RESULTS)/spare_1_place.def eco/spare_route.tcl $(ECO_ROUTE_FINISH) $(SPARE_ROUTER_HOOKS)
 SPARE_LINES_route = echo 'SPARE_MARGIN=$(SPARE_MARGIN)'
 SPARE_INPUTS_splice = $(SPARE_RESULTS)/spare_1_place.def $(SPARE_RESULTS)/spare_2_route.def eco/spare_splice.py
-SPARE_INPUTS_fill = $(SPARE_RESULTS)/spare_3_splice.def eco/common.tcl eco/spare_fill.tcl $(SPARE_ROUTER_HOOKS)
+SPARE_INPUTS_fill = $(SPARE_RESULTS)/spare_3_splice.def $(SPARE_RESULTS)/layer_rc.tcl eco/common.tcl eco/spare_fill.tcl \
+	$(SPARE_ROUTER_HOOKS)
 SPARE_INPUTS_final = $(SPARE_RESULTS)/spare_4_fill.odb eco/final.tcl
 
 $(SPARE_RESULTS)/spare_%.inputs: FORCE
@@ -47,7 +48,7 @@ $(SPARE_RESULTS)/spare_1_place.def: $(SPARE_RESULTS)/spare_place.inputs | flow-t
 	SPARE_START=$(SPARE_START) SPARE_SCRIPTS=$(CURDIR)/eco SPARE_MIX=$(SPARE_MIX) SPARE_PITCH=$(SPARE_PITCH) \
 	SPARE_STEP=$(SPARE_STEP) SPARE_WIRE_PENALTY=$(SPARE_WIRE_PENALTY) SPARE_CLEARANCE=$(SPARE_CLEARANCE) \
 	SPARE_REPORTS=$(SPARE_REPORTS) SPARE_PLACES=$(SPARE_RESULTS)/clusters.tsv \
-	SPARE_OUT=$(SPARE_RESULTS)/spare_1_place.odb SPARE_OUT_DEF=$@ \
+	SPARE_OUT=$(SPARE_RESULTS)/spare_1_place.odb SPARE_OUT_DEF=$@ SPARE_LAYER_RC=$(SPARE_RESULTS)/layer_rc.tcl \
 	$(SPARE_RUN) eco/spare.tcl > $(SPARE_RESULTS)/spare_1_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SPARE_RESULTS)/spare_1_place.log; exit 1; }
 	@grep "^spare:" $(SPARE_RESULTS)/spare_1_place.log
@@ -74,7 +75,8 @@ $(SPARE_RESULTS)/spare_fill.inputs: $(SPARE_RESULTS)/spare_3_splice.def
 # fill again, with the wiring and marker checks
 $(SPARE_RESULTS)/spare_4_fill.odb: $(SPARE_RESULTS)/spare_fill.inputs | flow-tool
 	SPARE_LEFS="$(FLOW_LEFS)" SPARE_SCRIPTS=$(CURDIR)/eco SPARE_SPLICED_DEF=$(SPARE_RESULTS)/spare_3_splice.def \
-	SPARE_DRC=$(SPARE_REPORTS)/spare_4_fill_drc.rpt SPARE_ROUTER_HOOKS=$(CURDIR)/$(SPARE_ROUTER_HOOKS) SPARE_OUT=$@ \
+	SPARE_DRC=$(SPARE_REPORTS)/spare_4_fill_drc.rpt SPARE_ROUTER_HOOKS=$(CURDIR)/$(SPARE_ROUTER_HOOKS) \
+	SPARE_LAYER_RC=$(SPARE_RESULTS)/layer_rc.tcl SPARE_OUT=$@ \
 	$(SPARE_RUN) eco/spare_fill.tcl > $(SPARE_RESULTS)/spare_4_fill.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SPARE_RESULTS)/spare_4_fill.log; exit 1; }
 	@grep "^spare fill:" $(SPARE_RESULTS)/spare_4_fill.log

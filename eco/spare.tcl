@@ -389,3 +389,19 @@ puts "spare: $index clusters, $spare_count cells placed, $removed fill cells gav
 
 write_db $::env(SPARE_OUT)
 write_def $::env(SPARE_OUT_DEF)
+
+# The layers' resistance and capacitance that the flow stored in the database, which the
+# database's own extraction reads, go with the DEF to the stages that read it.
+set file [open $::env(SPARE_LAYER_RC) w]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] ni {ROUTING CUT} } {
+    continue
+  }
+  puts $file [format "set layer \[\[ord::get_db_tech\] findLayer %s\]" [$layer getName]]
+  puts $file "\$layer setResistance [$layer getResistance]"
+  if { [$layer getType] eq "ROUTING" } {
+    puts $file "\$layer setCapacitance [$layer getCapacitance]"
+    puts $file "\$layer setEdgeCapacitance [$layer getEdgeCapacitance]"
+  }
+}
+close $file

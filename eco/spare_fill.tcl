@@ -2,6 +2,7 @@ foreach lef $::env(SPARE_LEFS) {
   read_lef $lef
 }
 read_def $::env(SPARE_SPLICED_DEF)
+source $::env(SPARE_LAYER_RC)
 source $::env(SPARE_SCRIPTS)/common.tcl
 set block [ord::get_db_block]
 

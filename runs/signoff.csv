@@ -41,3 +41,17 @@ cdef_search_lp,setup_slack_ns,0.016725
 cdef_search_lp,synth_cells,50667
 cdef_search_lp,timed_endpoints,43660
 cdef_search_lp,wire_length_um,480590
+cdef_search_spare,bench_sb_cycles,11310
+cdef_search_spare,cell_area_um2,8623.38
+cdef_search_spare,cells_start_changed,0
+cdef_search_spare,core_area_um2,51735.3
+cdef_search_spare,die_area_um2,53775.8
+cdef_search_spare,excepted_endpoints,0
+cdef_search_spare,exceptions,2
+cdef_search_spare,hold_slack_ns,0.007263
+cdef_search_spare,period_ns,0.909
+cdef_search_spare,power_mw,98.6788
+cdef_search_spare,setup_slack_ns,0.016725
+cdef_search_spare,synth_cells,50667
+cdef_search_spare,timed_endpoints,43660
+cdef_search_spare,wire_length_um,481335

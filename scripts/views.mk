@@ -3,7 +3,7 @@ VIEWS_RUN = $(PNR) -no_init -threads $(VIEWS_THREADS) -exit
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views_corner_libs = $(CORNER_LIBS_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)))
 
-.PHONY: eco-views lp-views check-views check-views-faults
+.PHONY: eco-views lp-views spare-views check-views check-views-faults
 
 # Hand-off views of a database that follows the kit update, at the updated layer RC and
 # extraction rules: $(1) the database's results, $(2) the views, $(3) a copy of the database.
@@ -40,12 +40,16 @@ endef
 
 ECO_VIEWS = $(FLOW_BUILD)/views_eco
 LP_VIEWS = $(FLOW_BUILD)/views_lp
+SPARE_VIEWS = $(FLOW_BUILD)/views_spare
 
 eco-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
 	$(call write_updated_views,$(ECO_RESULTS),$(ECO_VIEWS),$(abspath $(ECO_BUILD))/views_source)
 
 lp-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
 	$(call write_updated_views,$(LP_RESULTS),$(LP_VIEWS),$(abspath $(LP_BUILD))/views_source)
+
+spare-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
+	$(call write_updated_views,$(SPARE_RESULTS),$(SPARE_VIEWS),$(abspath $(SPARE_BUILD))/views_source)
 
 # reading the views back
 VIEWS_DIR ?= $(FLOW_VIEWS)
