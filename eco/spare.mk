@@ -47,7 +47,7 @@ $(SPARE_RESULTS)/spare_place.inputs: $(SPARE_START_DEF)
 $(SPARE_RESULTS)/spare_1_place.def: $(SPARE_RESULTS)/spare_place.inputs | flow-tool
 	SPARE_START=$(SPARE_START) SPARE_SCRIPTS=$(CURDIR)/eco SPARE_MIX=$(SPARE_MIX) SPARE_PITCH=$(SPARE_PITCH) \
 	SPARE_STEP=$(SPARE_STEP) SPARE_WIRE_PENALTY=$(SPARE_WIRE_PENALTY) SPARE_CLEARANCE=$(SPARE_CLEARANCE) \
-	SPARE_REPORTS=$(SPARE_REPORTS) SPARE_PLACES=$(SPARE_RESULTS)/clusters.tsv \
+	SPARE_PLACES=$(SPARE_RESULTS)/clusters.tsv \
 	SPARE_OUT=$(SPARE_RESULTS)/spare_1_place.odb SPARE_OUT_DEF=$@ SPARE_LAYER_RC=$(SPARE_RESULTS)/layer_rc.tcl \
 	$(SPARE_RUN) eco/spare.tcl > $(SPARE_RESULTS)/spare_1_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SPARE_RESULTS)/spare_1_place.log; exit 1; }

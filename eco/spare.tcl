@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step [expr { round($::env(SPARE_STEP) * $dbu) }]
 set pitch [expr { round($::env(SPARE_PITCH) * $dbu) }]
-set reports $::env(SPARE_REPORTS)
 
 # cluster mix
 set mix {}
@@ -22,6 +21,7 @@ while { [gets $file line] >= 0 } {
     [expr { $low eq "-" ? {} : [split $low ,] }]]
 }
 close $file
+
 # each spare master's own shapes on M1 and M2, pins and obstructions, as placed upright
 set own_shapes {}
 foreach master [lsort -unique [lmap {role cell} $mix { lindex $cell 0 }]] {
@@ -166,8 +166,8 @@ proc clear_of_wires { master x y } {
 }
 
 # Best free place for a master near a point, as {x y cost}: the cost is the distance and a
-# penalty for each held wire over the place, and no own shape may touch one. Places in a run
-# are tried a few sites apart.
+# penalty for each held wire over the place, and no own shape may touch one. Every site of a
+# run within the window is tried.
 proc find_place { master target_x target_y window } {
   upvar free free rows rows blocked blocked bucket_width bucket_width dbu dbu own_shapes own_shapes \
     held_shapes held_shapes
