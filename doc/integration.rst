@@ -683,3 +683,10 @@ finished (run record Route 06).
 
 The GDS merge leaves out the DEF's placement blockages, which hold nothing that the masks need.
 The notch's blockage came out on layer 31/0 up to release 1.0.
+
+No change has yet been made through the spare cells. A cluster's nine gates and one flop serve a
+small fix; a larger one takes cells from neighbouring clusters, whose centres lie about 32 um
+apart, Manhattan.
+Each change must be timed and signed off on its own, since the delay of a spare gate and its new
+wires adds to the path that it mends. The spare flop gives no scan coverage until a change
+stitches it into a chain.
