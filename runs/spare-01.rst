@@ -168,15 +168,15 @@ worst output slew over all of the full adder's arcs (92.9 ps, against 59.3 ps fr
 own arc). That path fell from +58.77 to +16.72 ps. The old path gained 0.26 ps (+17.94), since
 swapped side loads have less pin capacitance.
 
-=========================  ============================  ============================
-Sign-off, func SS          Kit-update ECO                Recovered
-=========================  ============================  ============================
-Worst path's start         ``u_dir.g_slot[4].stored[3]``  ``u_dir.s1_step[1]``
-Data arrival               1,194.6 ps                    1,200.9 ps
-Capture clock              1,234.4 ps                    1,234.3 ps
-Clock reconvergence        27.9 ps                       33.2 ps
-Slack                      +17.68 ps                     +16.72 ps
-=========================  ============================  ============================
+=========================  ================================  ================================
+Sign-off, func SS          Kit-update ECO                    Recovered
+=========================  ================================  ================================
+Worst path's start         ``u_dir.g_slot[4].stored[3]``     ``u_dir.s1_step[1]``
+Data arrival               1,194.6 ps                        1,200.9 ps
+Capture clock              1,234.4 ps                        1,234.3 ps
+Clock reconvergence        27.9 ps                           33.2 ps
+Slack                      +17.68 ps                         +16.72 ps
+=========================  ================================  ================================
 
 The new path shares more of its clock with the capture flop, so most of its 6.2 ps later
 arrival is taken back by 5.35 ps more clock reconvergence credit. In the router's timer, which
