@@ -10,9 +10,9 @@ frozen design (run record Sign-off 03, commit b955edc), its kit-update ECO (run 
 the leakage recovery on the ECO (run record LP 01) and the spare cells on the recovered database
 (run record Spare 01). The current hand-off is the spare-cell database, which has the kit
 update's cell list and extraction rules, the recovered database's leakage and timing, and spare
-cells for metal-only changes (Spare cells section), with views written by ``make spare-views``. The ports and registers are specified in the
-CDEF Strength Search Engine Interface, and the design in the CDEF Strength Search Engine
-Specification.
+cells for metal-only changes (Spare cells section), with views written by ``make spare-views``.
+The ports and registers are specified in the CDEF Strength Search Engine Interface, and the
+design in the CDEF Strength Search Engine Specification.
 
 Each figure below names the run that measured it. Where no run record holds a figure, the text
 says so.
@@ -430,9 +430,10 @@ Spare cells
 The spare-cell database carries 81 clusters of 12 cells for metal-only changes, added by
 ``make spare`` to the recovered database with no other cell moved, resized or removed (run record
 Spare 01). A change made after the base layers can then take its gates and flops from a cluster
-near the logic that it mends and keep every base layer. Every spare cell and every spare tie net
-is named ``spare_<cluster>_<role>``, so a query for ``spare_*`` finds them all, and
-``spare_<cluster>_*`` finds one cluster.
+near the logic that it mends and keep every base layer. Every spare cell is named
+``spare_<cluster>_<role>`` and its cluster's tie nets ``spare_<cluster>_hi`` and
+``spare_<cluster>_lo``, so a query for ``spare_*`` finds them all, and ``spare_<cluster>_*``
+finds one cluster.
 
 The mix follows the control logic, which a late fix is most likely to touch. In the synthesized
 netlist, the fan-in of the register file's, candidate scheduler's, result stream's and pixel

@@ -27,9 +27,9 @@ SPARE_MARGIN = 2
 
 .PHONY: spare spare-timing spare-picture spare-places signoff-spare
 
-SPARE_INPUTS_place = $(SPARE_START) $(SPARE_MIX) eco/common.tcl eco/spare.tcl
+SPARE_INPUTS_place = $(SPARE_START) $(SPARE_MIX) eco/common.tcl eco/wires.tcl eco/spare.tcl
 SPARE_LINES_place = echo 'SPARE_PITCH=$(SPARE_PITCH) SPARE_STEP=$(SPARE_STEP) SPARE_WIRE_PENALTY=$(SPARE_WIRE_PENALTY) SPARE_CLEARANCE=$(SPARE_CLEARANCE)'
-SPARE_INPUTS_route = $(SPARE_RESULTS)/spare_1_place.def eco/spare_route.tcl $(ECO_ROUTE_FINISH) $(SPARE_ROUTER_HOOKS)
+SPARE_INPUTS_route = $(SPARE_RESULTS)/spare_1_place.def eco/wires.tcl eco/spare_route.tcl $(ECO_ROUTE_FINISH) $(SPARE_ROUTER_HOOKS)
 SPARE_LINES_route = echo 'SPARE_MARGIN=$(SPARE_MARGIN)'
 SPARE_INPUTS_splice = $(SPARE_RESULTS)/spare_1_place.def $(SPARE_RESULTS)/spare_2_route.def eco/spare_splice.py
 SPARE_INPUTS_fill = $(SPARE_RESULTS)/spare_3_splice.def $(SPARE_RESULTS)/layer_rc.tcl eco/common.tcl eco/spare_fill.tcl \
@@ -57,7 +57,8 @@ $(SPARE_RESULTS)/spare_route.inputs: $(SPARE_RESULTS)/spare_1_place.def
 
 # the ties' routes, with the design's other wires held
 $(SPARE_RESULTS)/spare_2_route.def: $(SPARE_RESULTS)/spare_route.inputs | flow-tool
-	SPARE_LEFS="$(FLOW_LEFS)" SPARE_PLACED_DEF=$(SPARE_RESULTS)/spare_1_place.def SPARE_MARGIN=$(SPARE_MARGIN) \
+	SPARE_LEFS="$(FLOW_LEFS)" SPARE_SCRIPTS=$(CURDIR)/eco SPARE_PLACED_DEF=$(SPARE_RESULTS)/spare_1_place.def \
+	SPARE_MARGIN=$(SPARE_MARGIN) \
 	SPARE_FREE=$(SPARE_RESULTS)/free_nets.txt SPARE_DRC=$(SPARE_REPORTS)/spare_2_route_drc.rpt \
 	SPARE_ROUTE_FINISH=$(CURDIR)/$(ECO_ROUTE_FINISH) SPARE_ROUTER_HOOKS=$(CURDIR)/$(SPARE_ROUTER_HOOKS) SPARE_ROUTED_DEF=$@ \
 	$(SPARE_RUN) eco/spare_route.tcl > $(SPARE_RESULTS)/spare_2_route.log 2>&1 \

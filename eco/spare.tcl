@@ -1,5 +1,6 @@
 read_db $::env(SPARE_START)
 source $::env(SPARE_SCRIPTS)/common.tcl
+source $::env(SPARE_SCRIPTS)/wires.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step [expr { round($::env(SPARE_STEP) * $dbu) }]
@@ -90,30 +91,20 @@ puts "spare: [llength $logic] standard cells, [tcl::mathop::+ 0 {*}[lmap {y runs
 set blocked {}
 set held_shapes {}
 set bucket_width [expr { 4 * [[[lindex [$block getRows] 0] getSite] getWidth] }]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [$net isSpecial] || $wire eq "NULL" } {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  set low {}
-  set upper 0
-  set walk [odb::dbWireShapeItr]
-  $walk begin $wire
-  while { [$walk next $shape] } {
-    set layer [expr { [$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer] }]
-    set level [$layer getRoutingLevel]
-    if { $level > 3 } {
-      set upper 1
-    } elseif { $level <= 2 } {
-      lappend low [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  set shapes [wire_shapes $net]
+  if { ![above_ties $shapes] } {
+    continue
+  }
+  foreach shape $shapes {
+    lassign $shape kind level object x_min y_min x_max y_max
+    if { $level > 2 } {
+      continue
     }
-  }
-  if { !$upper } {
-    continue
-  }
-  foreach box $low {
-    lassign $box x_min y_min x_max y_max
+    set box [list $x_min $y_min $x_max $y_max]
     set row [expr { ($y_min / $site_height) * $site_height }]
     for { set y $row } { $y < $y_max } { incr y $site_height } {
       for { set bucket [expr { $x_min / $bucket_width }] } { $bucket * $bucket_width < $x_max } { incr bucket } {

@@ -2,6 +2,7 @@ foreach lef $::env(SPARE_LEFS) {
   read_lef $lef
 }
 read_def $::env(SPARE_PLACED_DEF)
+source $::env(SPARE_SCRIPTS)/wires.tcl
 set block [ord::get_db_block]
 
 # cluster outlines, widened by the margin
@@ -38,63 +39,38 @@ proc near_cluster { left bottom right top } {
 # so that the router can move them out of the ties' way without touching the upper layers.
 # This session's database serves the new routes alone and is not kept.
 set held 0
-set shapes 0
+set held_shapes 0
 set free {}
-set shape [odb::dbShape]
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [$net isSpecial] || $wire eq "NULL" } {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  set boxes {}
-  set upper 0
-  set walk [odb::dbWireShapeItr]
-  $walk begin $wire
-  set extent {}
-  while { [$walk next $shape] } {
-    set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    if { $extent eq "" } {
-      set extent $corners
-    } else {
-      set extent [list [expr { min([lindex $extent 0], [lindex $corners 0]) }] \
-        [expr { min([lindex $extent 1], [lindex $corners 1]) }] \
-        [expr { max([lindex $extent 2], [lindex $corners 2]) }] [expr { max([lindex $extent 3], [lindex $corners 3]) }]]
-    }
-    if { [$shape isVia] } {
-      set via [$shape getTechVia]
-      if { $via eq "NULL" } {
-        error "[$net getName]: a via of the block's own, which is not held"
-      }
-      if { [[$via getTopLayer] getRoutingLevel] > 3 } {
-        set upper 1
-      }
-      lappend boxes [list via $via [expr { ([$shape xMin] + [$shape xMax]) / 2 }] \
-        [expr { ([$shape yMin] + [$shape yMax]) / 2 }]]
-    } else {
-      if { [[$shape getTechLayer] getRoutingLevel] > 3 } {
-        set upper 1
-      }
-      lappend boxes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
+  set shapes [wire_shapes $net]
+  set extent [lrange [lindex $shapes 0] 3 end]
+  foreach shape $shapes {
+    lassign $shape kind level object x_min y_min x_max y_max
+    set extent [list [expr { min([lindex $extent 0], $x_min) }] [expr { min([lindex $extent 1], $y_min) }] \
+      [expr { max([lindex $extent 2], $x_max) }] [expr { max([lindex $extent 3], $y_max) }]]
   }
-  if { !$upper && [near_cluster {*}$extent] } {
+  if { ![above_ties $shapes] && [near_cluster {*}$extent] } {
     lappend free [$net getName]
     continue
   }
-  odb::dbWire_destroy $wire
+  odb::dbWire_destroy [$net getWire]
   $net setSpecial
   set special [odb::dbSWire_create $net ROUTED]
-  foreach box $boxes {
-    if { [lindex $box 0] eq "via" } {
-      odb::dbSBox_create $special [lindex $box 1] [lindex $box 2] [lindex $box 3] NONE
+  foreach shape $shapes {
+    lassign $shape kind level object x_min y_min x_max y_max
+    if { $kind eq "via" } {
+      odb::dbSBox_create $special $object [expr { ($x_min + $x_max) / 2 }] [expr { ($y_min + $y_max) / 2 }] NONE
     } else {
-      odb::dbSBox_create $special {*}[lrange $box 1 end] NONE
+      odb::dbSBox_create $special $object $x_min $y_min $x_max $y_max NONE
     }
   }
   incr held
-  incr shapes [llength $boxes]
+  incr held_shapes [llength $shapes]
 }
-puts "spare route: $held nets held with $shapes shapes, [llength $free] nets on M1 to M3 near the clusters left free"
+puts "spare route: $held nets held with $held_shapes shapes, [llength $free] nets on M1 to M3 near the clusters left free"
 set file [open $::env(SPARE_FREE) w]
 puts $file [join $free \n]
 close $file
