@@ -111,6 +111,8 @@ SLVT share               11.95%              13.41%              8.16%          
 
 These are the figures of the README's tables, which match this run. CI (``.ci/run``) passed its
 five steps in a clean clone of 00fd86d with an empty ``HOME`` and an empty ``build/`` in 16
-minutes (945 s). The commits after 00fd86d change a comment and an unused variable of the spare
-cells' placement script, with which ``make spare`` rebuilt the same final DEF (536744e7), and
-the documents.
+minutes (945 s). The commits after 00fd86d change the documents, a comment and an unused
+variable of the spare cells' placement script, and move the walk over a net's wire shapes,
+which the placement and routing scripts both had, into one shared file (``eco/wires.tcl``).
+With them ``make spare`` rebuilt every stage output unchanged and the same final DEF
+(536744e7).
