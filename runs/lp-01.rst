@@ -113,8 +113,8 @@ Leakage at TT             1.627 mW            1.602 mW
 The worst setup path at SS is now in the direction search, ``u_dir.s1_step[1]`` to
 ``u_dir.s2_unit_sum[20]``, at +16.7 ps, where the kit-update database's was in the accumulation at
 +17.6 ps. Stage timing read this endpoint at +5.8 ps before and after the recovery; why sign-off
-reads it about 1 ps lower after was not traced here; run record Spare 01 traces it. Hold at FF is unchanged at +7.3 ps, on the same
-scan path.
+reads it about 1 ps lower after was not traced here; run record Spare 01 traces it. Hold at FF is
+unchanged at +7.3 ps, on the same scan path.
 
 Timing by path class
 --------------------
