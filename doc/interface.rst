@@ -191,9 +191,23 @@ Bits       Field
 41:39      NR, the number of refinement passes scored (0 to 4)
 43:42      Band
 44         1 when the variance statistic is below the variance threshold
+45         Copied, 1 when the core copied the pending set at the start of this
+           superblock (metal-change database only, see below)
 57:48      Variance statistic
 63:60      Kind, 0
 =========  ==================================================================
+
+Header bit 45 is carried by the metal-change database alone. The frozen, ECO,
+recovered and spare-cell databases give 0 there, as in every other unlisted
+bit. The bit is 1 exactly when the core took this superblock with the
+frame-start flag in its deblocked descriptor while commit was 1, which is the
+condition under which it copies the pending set (see Configuration commit). It
+is 1 on that superblock alone, and 0 on every later one until the next copy. A
+commit written in the middle of a frame is taken at the next frame-start
+superblock, whose header then has the bit at 1. Because a core reset sets
+wait_commit, the first superblock scored after it is always a copied one and
+has the bit at 1, whether the reset came between superblocks or in the middle
+of one. The superblocks dropped before it give no result.
 
 Summary (kind 1 luma grid, 2 chroma, 3 refinement)
 
@@ -313,7 +327,8 @@ The core samples enable and commit at the ``clk`` edge at which it takes a
 full buffer set. A commit that is set at that edge or later waits for the next
 superblock with the frame-start flag. This start edge is not visible at the
 ports, so a testbench that commits close to it tells from the results which set
-the superblock used.
+the superblock used. In the metal-change database, header bit 45 marks the
+result of the superblock at which the copy took place.
 
 With enable at 0 the core starts no superblock. The current one finishes, and
 the streams stall once both buffer sets are full.
