@@ -66,6 +66,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include eco/lp.mk
 -include eco/spare.mk
 -include eco/spare_checks.mk
+-include eco/metal.mk
+-include eco/metal_checks.mk
 -include scripts/views.mk
 -include scripts/faults.mk
 
