@@ -41,6 +41,8 @@ $(CHECKS)/cells/cells_%.v: $(CHECK_MODEL_FILES)
 SCAN_DESIGN ?= $(CHECK_PLACED)
 SCAN_STITCH_LOG ?= build/flow/logs/asap7/cdef_search/base/3_1_place_gp_skip_io.log
 SCAN_NETLIST ?= $(CHECKS)/layout.v
+# scan flops stitched in by a metal change after the stitch report
+SCAN_JOINED ?=
 
 # a database that replaces another, older or not, writes the netlist again
 $(CHECKS)/layout.source: FORCE
@@ -50,7 +52,7 @@ $(CHECKS)/layout.source: FORCE
 $(CHECKS)/layout.v $(CHECKS)/chains.f &: $(CHECKS)/layout.source $(SCAN_DESIGN) $(SCAN_STITCH_LOG) scripts/scan_chains.tcl
 	@test -n "$(SCAN_DESIGN)" || { echo "scan-shift: no placed or routed database in $(CHECK_RESULTS)"; exit 1; }
 	@CHECK_DESIGN=$(SCAN_DESIGN) CHECK_NETLIST=$(CHECKS)/layout.v CHECK_EXPECTATIONS=$(CHECKS)/chains.f \
-		CHECK_STITCH_LOG=$(SCAN_STITCH_LOG) CHECK_CHAINS=8 \
+		CHECK_STITCH_LOG=$(SCAN_STITCH_LOG) CHECK_CHAINS=8 $(if $(SCAN_JOINED),CHECK_JOINED='$(SCAN_JOINED)') \
 		$(CHECK_PNR) scripts/scan_chains.tcl > $(CHECKS)/chains.log 2>&1 \
 		|| { tail -20 $(CHECKS)/chains.log; exit 1; }
 	@grep '^chain' $(CHECKS)/chains.log
@@ -88,6 +90,11 @@ reset-x: $(CHECK_CELLS) $(CHECK_MEMORIES) $(RESET_X_RTL) $(RESET_X_NETLIST) scri
 # clock tree
 CLOCK_DESIGN ?= $(CHECK_TREE)
 CLOCK_SLEW_LIMIT = 60
+
+# registers joined to a leaf by a metal change, and how far outside their neighbours' arrivals
+# they may be, in ps
+CLOCK_WATCH ?=
+CLOCK_WATCH_MARGIN = 10
 CLOCK_RC ?= $(CHECK_PLATFORM)/setRC.tcl
 CLOCK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
@@ -105,12 +112,14 @@ clock-check: scripts/clock_tree.tcl
 	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_MODE=$(mode) CHECK_SDC=constraints/$(mode).sdc CHECK_CORNER=$(corner) \
 		CHECK_LIBS='$(call check_libs,$(corner))' CHECK_CLOCKS='clk reg_clk' CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 		CHECK_RC=$(CLOCK_RC) CHECK_RCX_RULES=$(CLOCK_RCX) \
-		CHECK_SPEF=$(CHECKS)/clock/extracted.spef \
+		CHECK_SPEF=$(CHECKS)/clock/extracted.spef $(if $(CLOCK_WATCH),CHECK_WATCH='$(CLOCK_WATCH)' CHECK_WATCH_MARGIN=$(CLOCK_WATCH_MARGIN)) \
 		$(CHECK_PNR) scripts/clock_tree.tcl > $(CHECKS)/clock/$(mode)_$(corner).log 2>&1 || status=1;)) \
 	printf '%-6s %-6s %-8s %9s %7s %7s %7s %6s %-13s %6s %6s %5s  %s\n' mode corner clock registers min mean max skew \
 		macros pins slew over 'worst pin'; \
 	grep -h '^row' $(foreach mode,func shift,$(foreach corner,SS FF TT,$(CHECKS)/clock/$(mode)_$(corner).log)) \
 		| cut -c5-; \
+	grep -h '^watch' $(foreach mode,func shift,$(foreach corner,SS FF TT,$(CHECKS)/clock/$(mode)_$(corner).log)) \
+		| cut -c7-; \
 	grep -h -E '^(func|shift) ' $(foreach mode,func shift,$(foreach corner,SS FF TT,$(CHECKS)/clock/$(mode)_$(corner).log)); \
 	$(foreach mode,func shift,$(foreach corner,SS FF TT,grep -q '^parasitics' $(CHECKS)/clock/$(mode)_$(corner).log \
 		|| echo "$(mode) $(corner): stopped, $$(tail -1 $(CHECKS)/clock/$(mode)_$(corner).log)";)) \

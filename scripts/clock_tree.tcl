@@ -143,5 +143,42 @@ foreach clock $::env(CHECK_CLOCKS) {
     $macros [llength $tree_pins] $worst $over $worst_pin]
 }
 
+# Registers joined to a leaf late, by a metal change, arrive with the leaf's other registers,
+# within the margin.
+if { [info exists ::env(CHECK_WATCH)] } {
+  foreach name $::env(CHECK_WATCH) {
+    set pin [get_pins -quiet $name/CLK]
+    if { [llength $pin] != 1 } {
+      puts "$::env(CHECK_MODE) $::env(CHECK_CORNER): no clock pin on $name"
+      set failed 1
+      continue
+    }
+    set own [get_property $pin arrival_max_rise]
+    set neighbours {}
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set master [get_property [get_cells -of_objects $other] ref_name]
+      if { $other ne $pin && [get_property $other direction] eq "input" && [regexp {^(SDF|DFF)} $master] } {
+        lappend neighbours [get_property $other arrival_max_rise]
+      }
+    }
+    if { ![number $own] || [llength $neighbours] == 0 } {
+      puts "$::env(CHECK_MODE) $::env(CHECK_CORNER): no arrival at $name or at registers beside it"
+      set failed 1
+      continue
+    }
+    set sorted [lsort -real $neighbours]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    set margin $::env(CHECK_WATCH_MARGIN)
+    set verdict [expr { $own >= $low - $margin && $own <= $high + $margin ? "within" : "outside" }]
+    puts [format "watch %-6s %-6s %s %.1f ps, %d registers on %s %.1f to %.1f ps, slew %.1f ps, %s" \
+      $::env(CHECK_MODE) $::env(CHECK_CORNER) $name $own [llength $neighbours] \
+      [get_full_name [get_nets -of_objects $pin]] $low $high [get_property $pin slew_max] $verdict]
+    if { $verdict eq "outside" } {
+      set failed 1
+    }
+  }
+}
+
 puts "parasitics: $parasitics"
 exit $failed

@@ -131,12 +131,30 @@ while { [gets $report line] >= 0 } {
   }
 }
 close $report
+
+# Flops that a metal change stitched in later lengthen their chains by one each.
+set joined [dict create]
+if { [info exists ::env(CHECK_JOINED)] } {
+  foreach name $::env(CHECK_JOINED) {
+    if { ![dict exists $on_chain $name] } {
+      puts "chains: $name was to be joined to a chain but is on none"
+      set failed 1
+      continue
+    }
+    dict incr joined [dict get $on_chain $name]
+    puts "chain [dict get $on_chain $name]: $name joined after stitching"
+  }
+}
 dict for { chain cells } $traced {
+  set expected [expr { [dict exists $stitched $chain] ? [dict get $stitched $chain] : 0 }]
+  if { [dict exists $joined $chain] } {
+    incr expected [dict get $joined $chain]
+  }
   if { ![dict exists $stitched $chain] } {
     puts "chain $chain: not in the stitch report"
     set failed 1
-  } elseif { [dict get $stitched $chain] != $cells } {
-    puts "chain $chain: $cells cells traced, [dict get $stitched $chain] in the stitch report"
+  } elseif { $expected != $cells } {
+    puts "chain $chain: $cells cells traced, $expected expected from the stitch report and the joined flops"
     set failed 1
   }
 }
