@@ -77,3 +77,14 @@ fault-spare-clock-slew:
 fault-spare-chain:
 	$(FAULT_GUARD)
 	$(MAKE) --no-print-directory $(SPARE_CHECK_VARIABLES) fault-chain
+
+# the frozen design's clock and scan checks on the metal-change database
+.PHONY: fault-metal-clock-slew fault-metal-chain
+
+fault-metal-clock-slew:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(METAL_RESULTS)/6_final.odb FAULT_KIND=clock_slew $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-metal-chain:
+	$(FAULT_GUARD)
+	$(MAKE) --no-print-directory $(METAL_CHECK_VARIABLES) fault-chain

@@ -69,3 +69,53 @@ figure = "power_mw"
 
 [[goal]]
 figure = "leakage_power_mw"
+
+# The metal change's own check and the frozen design's clock and scan checks, each on a bad
+# input made in a copy of the build: they must fail there.
+[[fault]]
+name = "metal_input_untied"
+build = "make fault-metal-untied FAULT_COPY=1"
+command = "make check-metal"
+says = "check-metal ties: FAIL"
+needs = ["build/flow/results/asap7/cdef_search/spare/6_final.def", "build/flow/results/asap7/cdef_search/metal/6_final.def", "build/flow/results/asap7/cdef_search/metal/metal_cells.tsv", "build/metal/synth/cdef_search.v"]
+release = true
+
+[[fault]]
+name = "metal_clock_tied"
+build = "make fault-metal-clock FAULT_COPY=1"
+command = "make check-metal"
+says = "check-metal clock: FAIL"
+needs = ["build/flow/results/asap7/cdef_search/spare/6_final.def", "build/flow/results/asap7/cdef_search/metal/6_final.def", "build/flow/results/asap7/cdef_search/metal/metal_cells.tsv", "build/metal/synth/cdef_search.v"]
+release = true
+
+[[fault]]
+name = "metal_chain_unstitched"
+build = "make fault-metal-unlinked FAULT_COPY=1"
+command = "make check-metal"
+says = "check-metal chain: FAIL"
+needs = ["build/flow/results/asap7/cdef_search/spare/6_final.def", "build/flow/results/asap7/cdef_search/metal/6_final.def", "build/flow/results/asap7/cdef_search/metal/metal_cells.tsv", "build/metal/synth/cdef_search.v"]
+release = true
+
+[[fault]]
+name = "metal_cell_moved"
+build = "make fault-metal-moved FAULT_COPY=1"
+command = "make check-metal"
+says = "check-metal start: FAIL"
+needs = ["build/flow/results/asap7/cdef_search/spare/6_final.def", "build/flow/results/asap7/cdef_search/metal/6_final.def", "build/flow/results/asap7/cdef_search/metal/metal_cells.tsv", "build/metal/synth/cdef_search.v"]
+release = true
+
+[[fault]]
+name = "metal_clock_buffer_small"
+build = "make fault-metal-clock-slew FAULT_COPY=1"
+command = "make metal-clock-check"
+says = "clock pins over the slew limit"
+needs = ["build/flow/results/asap7/cdef_search/metal/6_final.odb", "build/flow/results/asap7/cdef_search/metal/metal_cells.tsv", "build/eco/kit/setRC.tcl", "build/eco/kit/rcx_patterns.rules"]
+release = true
+
+[[fault]]
+name = "metal_chain_cut_short"
+build = "make fault-metal-chain FAULT_COPY=1"
+command = "make metal-scan-shift"
+says = "chains wrong"
+needs = ["build/flow/results/asap7/cdef_search/metal/6_final.odb", "build/metal/checks/layout.v", "build/metal/checks/chains.f", "build/metal/checks/cells"]
+release = true
