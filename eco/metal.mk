@@ -7,7 +7,7 @@ METAL_SOURCES = $(METAL_BUILD)/src
 METAL_SYNTH = $(METAL_BUILD)/synth
 METAL_PATCHES = eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch
 METAL_DESIGN_JSON = eco/metal/design.json
-METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/,$(notdir $(RTL_FILES)))
+METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/rtl/,$(notdir $(RTL_FILES)))
 METAL_CONFIG = signoff/$(TOP)_metal.toml
 
 .PHONY: metal-sources metal-synth metal-equiv metal-added
@@ -36,11 +36,25 @@ $(METAL_SYNTH)/$(TOP).v: $(METAL_SOURCES)/patched constraints/func.sdc $(SYNTH_D
 	@mkdir -p $(@D)
 	@echo "synthesis of the patched $(TOP), log in $(@D)/synth.log"
 	@$(SYNTH) out=$(@D) sdc=constraints/func.sdc libs='$(SLOW_LIBS)' \
-		rtl='$(addprefix $(METAL_SOURCES)/rtl/,$(notdir $(RTL_FILES)))' lanes=$(LANES) > $(@D)/synth.log 2>&1 \
+		rtl='$(METAL_RTL_FILES)' lanes=$(LANES) > $(@D)/synth.log 2>&1 \
 		|| (tail -20 $(@D)/synth.log; exit 1)
 	@cat $(@D)/counts.txt
 
 metal-synth: $(METAL_SYNTH)/$(TOP).v
+
+# the patched netlist against the patched RTL
+metal-equiv: $(METAL_SYNTH)/$(TOP).v $(EQUIV_DEPS)
+	@echo "equivalence of $< to the patched RTL, log in $(METAL_SYNTH)/equiv/"
+	@$(EQUIV) out=$(METAL_SYNTH) netlist=$< libs='$(SLOW_LIBS)' rtl='$(METAL_RTL_FILES)' lanes=$(LANES)
+
+# registers that the patched netlist adds to the frozen one, and those it drops
+metal-added: $(METAL_SYNTH)/$(TOP).v $(SYNTH_OUT)/$(TOP).v
+	@grep -oE '^ +(DFF|SDF|DLL|DHL)[A-Za-z0-9_]+ +[^ ]+' $(SYNTH_OUT)/$(TOP).v | awk '{ print $$2 }' | sort \
+	  > $(METAL_SYNTH)/frozen.registers
+	@grep -oE '^ +(DFF|SDF|DLL|DHL)[A-Za-z0-9_]+ +[^ ]+' $< | awk '{ print $$2 }' | sort > $(METAL_SYNTH)/patched.registers
+	@echo "registers added:"; comm -13 $(METAL_SYNTH)/frozen.registers $(METAL_SYNTH)/patched.registers
+	@echo "registers removed:"; comm -23 $(METAL_SYNTH)/frozen.registers $(METAL_SYNTH)/patched.registers
+	@paste $(SYNTH_OUT)/counts.txt $(METAL_SYNTH)/counts.txt | awk '{ printf "%-16s %10s %10s\n", $$1, $$2, $$4 }'
 
 # The change on the spare-cell database, in stages that each read the stage before: spare cells
 # connected by the change table, the touched nets routed with every other wire held, the routes
@@ -176,7 +190,7 @@ metal-banned: eco/check_banned.py
 METAL_CHECKS = $(METAL_BUILD)/checks
 METAL_CHECK_VARIABLES = CHECKS=$(METAL_CHECKS) CLOCK_DESIGN=$(METAL_RESULTS)/6_final.odb \
 	VT_DESIGN=$(METAL_RESULTS)/6_final.odb SCAN_DESIGN=$(METAL_RESULTS)/6_final.odb \
-	RESET_X_NETLIST=$(METAL_RESULTS)/6_final.v CLOCK_RC=$(ECO_KIT)/setRC.tcl CLOCK_RCX=$(ECO_KIT)/rcx_patterns.rules \
+	RESET_X_NETLIST=$(METAL_RESULTS)/6_final.v RESET_X_RTL='$(METAL_RTL_FILES)' CLOCK_RC=$(ECO_KIT)/setRC.tcl CLOCK_RCX=$(ECO_KIT)/rcx_patterns.rules \
 	CLOCK_WATCH='$(METAL_FLOPS)' SCAN_JOINED='$(METAL_FLOPS)'
 METAL_FLOPS = $(shell awk -F'\t' '$$4 == "sdfh" { print $$2 }' $(METAL_RESULTS)/metal_cells.tsv 2>/dev/null)
 METAL_OWN_CHECKS = check-metal metal-layers metal-banned
@@ -187,7 +201,7 @@ METAL_FROZEN_CHECKS = $(addprefix metal-,$(FROZEN_OWN_CHECKS))
 $(METAL_FROZEN_CHECKS): FORCE
 	@$(MAKE) --no-print-directory $(METAL_CHECK_VARIABLES) $(patsubst metal-%,%,$@)
 
-metal-checks: $(METAL_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl
+metal-checks: $(METAL_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl $(METAL_SOURCES)/patched
 	@failed=""; \
 	for check in $(METAL_OWN_CHECKS) $(METAL_FROZEN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
