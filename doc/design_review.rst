@@ -183,8 +183,9 @@ The signed-off layout and the kit-update ECO were read against the requirements
 in the same way. Rows LR1 to LR3 come from that reading before the ECO, LR4 to
 LR8 from the ECO and the hand-off views, LR9 to LR11 from a reading of the
 release 1.0 hand-off as chip integration reads it, LR12 to LR13 from the
-leakage recovery, and LR14 to LR19 from the spare cells. A row with no fix says
-why.
+leakage recovery, LR14 to LR19 from the spare cells, and LR20 to LR29 from the
+metal change, whose specification, patch and plan were read first by a reviewer
+with no part in them. A row with no fix says why.
 
 .. list-table::
    :header-rows: 1
@@ -384,4 +385,97 @@ why.
        fill stage sets them again before the database is written.
      - ``make spare-checks`` (clock figures equal to the recovered
        database's at every corner, run record Spare 01)
-
+   * - LR20
+     - The new flop was first clocked from the leaf of the descriptor
+       registers nearest it (``clknet_leaf_29_clk``). Its clock pin lay far
+       from that leaf's other sinks, the rerouted leaf gave it 48.4 ps of wire
+       delay at FF, and hold into it failed by 47.6 ps from its scan link and
+       by 33.8 ps from the commit register.
+     - High
+     - The flop takes the leaf with a clock pin nearest it among all leaves
+       under the same gate, or none, as the descriptor register
+       (``clknet_leaf_45_clk``), and its scan link starts on that leaf where
+       one lies near.
+     - ``make metal-clock-check`` (arrival within the leaf's registers' at
+       every corner and mode), ``make metal-paths``, sign-off timing of the
+       metal-change database (run record Metal 01)
+   * - LR21
+     - Every net whose pins change is routed again in full, the clock leaf
+       among them, so all 36 registers on ``clknet_leaf_45_clk`` get new clock
+       wiring and the views change with them.
+     - Medium
+     - The leaf keeps to M2 to M4, as before. Its registers' arrivals are
+       read at every corner and mode, and the views are written again in full
+       from the new database.
+     - ``make metal-clock-check`` and ``make metal-views`` with
+       ``check-views`` (run record Metal 01)
+   * - LR22
+     - SDFHx1 has QN only, so the new flop turns scan chain 5 from
+       non-inverting to inverting and lengthens it to 1,269 flops. A scan check
+       that compares with the stitch report fails, and a tester program for the
+       spare-cell database reads chain 5 wrongly.
+     - Medium
+     - The scan check counts flops joined by a metal change, and the
+       integration notes give the new length and inversion.
+     - ``make metal-scan-shift`` (all eight chains shifted through,
+       chain 5 inverting)
+   * - LR23
+     - A test program for the spare-cell database also expects 0 from
+       ``header[45]`` at capture, whatever chain holds it, and covers none of
+       the five spare cells' faults.
+     - Medium
+     - The integration notes ask for a test program generated again in full
+       from the metal-change netlist.
+     - None in this project, which writes no test program
+   * - LR24
+     - The new flop has no reset. Out of reset, after a dropped superblock or
+       after a core reset in mid-superblock, a header could carry a stale or
+       unknown bit 45 if the flop were read before it is loaded.
+     - Medium
+     - The flop loads at every superblock start, scored or dropped, with the
+       descriptor, and a header loads only after a scored start. A dropped
+       superblock loads 0 and gives no result.
+     - Testbench runs +test=commit, +test=reset_core and +test=copied_flag on
+       the patched copies, and ``make metal-reset-x``
+   * - LR25
+     - The flop and its next-state gate lie in cluster 34 and the header gates
+       in cluster 11, about 60 um apart, so the inverted flag crosses the
+       scheduler's and the result stream's logic on M2 to M4.
+     - Low
+     - The flag changes only at a superblock start, while the header load
+       enable is low, and the path from it has 550.6 ps of setup slack at SS.
+       The touched nets are routed with every other wire held, and the
+       result is checked for opens and routing markers.
+     - ``make metal-paths`` and sign-off's routing and DRC checks (run
+       record Metal 01)
+   * - LR26
+     - The header gate has no single B input, and an unused input tied high
+       would force its B term to 1 and hold ``header[45]`` at 1.
+     - Low
+     - Both B inputs take the same net, and every input of the five cells
+       is connected by the change table.
+     - ``make check-metal`` (function of ``header[45]`` over its 4 inputs)
+   * - LR27
+     - The interface said the bit is 1 when commit was 1 as the core took the
+       superblock, which leaves a commit written on that very edge open.
+     - Low
+     - The interface now says commit must be 1 before the edge at which the
+       core takes the buffer set.
+     - Testbench run +test=copied_flag on the patched copies
+   * - LR28
+     - The plan's placement rule named the complete cluster nearest the cell,
+       yet after the flop is taken its cluster is no longer complete, so the
+       flop's own gates would go elsewhere.
+     - Low
+     - Completeness is judged before the change, and cells with the same
+       near list share a cluster.
+     - ``make metal`` (cells of clusters 34 and 11, table in run record
+       Metal 01)
+   * - LR29
+     - The specification said that all logic clears one edge after the
+       registered reset, which the new flop, like the descriptor and the
+       summary registers, does not.
+     - Low
+     - The specification now names the data registers without reset and
+       says that each is loaded before it is read.
+     - ``make metal-reset-x`` (no control output unknown after reset)

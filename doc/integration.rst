@@ -512,7 +512,9 @@ settle in the fill's free sites nearest the point, widest first, away from wires
 nets that also use M4 and up. Every standard cell, taps and fill aside, lies within 20 um,
 Manhattan, of the centre of a complete cluster (``make check-spare``: worst 18.25 um), so a
 change stays a short net at 1.1 GHz. The narrow channels between the memories get their own
-column of clusters, and the clusters on the right edge serve the port buffers there. No region
+column of clusters. The clusters on the right edge of the lower arm serve the candidate
+scheduler's and the register file's registers that are placed there, with their select logic and
+repair buffers, since no pins lie on that edge. No region
 gets extra clusters, since the control logic is spread over the core with the rest.
 
 .. list-table::
@@ -547,6 +549,74 @@ upper layers. Their tie nets are routed on M2 and M3 in a session where every ot
 as fixed shapes, and nets that keep to M1 to M3 within 2 um of a cluster may move on M2 and M3 to
 make way (23 did). M4 to M9 and V3 to V9 are unchanged against the recovered DEF (sign-off's
 frozen table, run record Spare 01).
+
+
+Metal change
+------------
+
+The metal-change database adds header bit 45 of the result stream, which marks the superblock at
+which the core copied the pending register set (CDEF Strength Search Engine Interface, sections
+Result stream and Configuration commit). It is the spare-cell database with five spare cells
+connected by metal, and its base layers are those of the spare-cell database.
+
+The RTL change is a patch, ``eco/metal/rtl.patch``, that ``make metal-sources`` applies to a copy
+of the frozen RTL in ``build/metal/src``. The candidate scheduler gets one register,
+``sb_copied``, that is loaded together with the superblock descriptor ``sb_desc`` when the
+scheduler takes a buffer set, with the copy condition (frame start in the descriptor while
+commit is 1). The summary header's bit 45 is that register. The result stream needs no change,
+since its header register copies all 64 bits of the summary header. Synthesis of the patched copy
+with the frozen design's script and settings (``make metal-synth``) gives the same registers as
+the frozen netlist plus ``u_sched.sb_copied``. The result stream's ``header[45]`` register and its
+path to the output were kept by the frozen synthesis, loading a constant 0, so only the next state
+of ``header[45]`` changes.
+
+The change is made by ``make metal`` from the table ``eco/metal/change.tsv``, which gives each new
+cell's function, the spare kind that carries it and the nets of its pins. The script takes each
+cell from the complete cluster whose centre lies nearest the drivers of its inputs, connects the
+flop's clock to the nearest leaf of the core clock that no clock gate drives, as for the
+descriptor register, and stitches the flop into the scan chain link whose detour through it is
+shortest. Every net whose pins changed is routed again in full on M2 to M4, with every other
+wire held as fixed shapes, and spliced into the DEF. No cell is added, moved, resized or removed,
+and the fill is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Cell
+     - Spare
+     - Function
+   * - ``copied``
+     - ``spare_34_sdfh``
+     - The ``sb_copied`` register, clocked from ``clknet_leaf_45_clk``
+   * - ``load_n``
+     - ``spare_34_inv_a``
+     - Inverse of the descriptor load enable
+   * - ``copied_next``
+     - ``spare_34_oai22_a``
+     - Next state of ``sb_copied``: the copy condition when the descriptor loads, else its value
+   * - ``header_hold``
+     - ``spare_11_inv_a``
+     - Inverse of the frozen next state of ``header[45]`` (header load enable low and bit set)
+   * - ``header_next``
+     - ``spare_11_oai22_a``
+     - Next state of ``header[45]``: ``sb_copied`` when the header loads, else its value
+
+The new flop joins scan chain 5 between ``u_sched.luma_totals[67]`` and
+``u_sched.luma_totals[99]``, which share its clock leaf. SDFHx1 has only an inverted output, so
+chain 5 becomes 1,269 flops long and inverting, where it was 1,268 and non-inverting. The other
+seven chains keep their flops and order. A test program written for the spare-cell database must
+be generated again in full from the metal-change netlist, not for chain 5 alone, because the
+chains shift in parallel and ``header[45]`` now captures the new flop's value where it captured
+0 before. The five spare cells carry the new logic's faults, which the old program does not
+cover.
+
+Clusters 11 and 34 are no longer complete, and the other 79 clusters remain whole for later
+changes. The views of the metal-change database (``make metal-views``) are written again in
+full from it. They differ from the spare-cell database's in the netlist (the five spare cells'
+connections and the new net names ``metal_*``), in the parasitics of the 16 rerouted nets, and
+in the clock latency of the registers on ``clknet_leaf_45_clk``, whose wires were routed again
+with the new branch. The ports, their timing arcs and the constraints are the same.
 
 
 Software sequence

@@ -200,8 +200,9 @@ Bits       Field
 Header bit 45 is carried by the metal-change database alone. The frozen, ECO,
 recovered and spare-cell databases give 0 there, as in every other unlisted
 bit. The bit is 1 exactly when the core took this superblock with the
-frame-start flag in its deblocked descriptor while commit was 1, which is the
-condition under which it copies the pending set (see Configuration commit). It
+frame-start flag in its deblocked descriptor while commit was 1 before the
+``clk`` edge at which it took the buffer set, which is the condition under which
+it copies the pending set (see Configuration commit). It
 is 1 on that superblock alone, and 0 on every later one until the next copy. A
 commit written in the middle of a frame is taken at the next frame-start
 superblock, whose header then has the bit at 1. Because a core reset sets

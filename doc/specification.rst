@@ -367,8 +367,10 @@ Resets
 low and synchronous, because the ASAP7 scan flops have no asynchronous reset.
 Each is registered at its pin in its own clock domain before it fans out. The
 port ready and valid registers use the pin and clear at the first edge that
-samples it low. All other logic clears from the registered reset one edge
-later. Every clock gate is held open while the registered core reset is low, so
+samples it low. All other control logic clears from the registered reset one
+edge later. Data registers that are always loaded before they are read, such as
+the superblock descriptor, the summary and the pipeline stages, have no reset.
+Every clock gate is held open while the registered core reset is low, so
 that the gated registers see the reset.
 
 ``rst_n`` must stay low for at least 4 ``clk`` edges. The first edge that
