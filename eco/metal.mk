@@ -77,7 +77,7 @@ METAL_LAYERS = M2-M4
 # skew that the short path from its flop's output then meets.
 METAL_SKEW_PENALTY = 20
 
-.PHONY: metal metal-timing metal-paths metal-checks signoff-metal
+.PHONY: metal metal-timing metal-paths metal-picture metal-checks signoff-metal
 
 METAL_INPUTS_connect = $(METAL_START) $(METAL_CHANGE) eco/wires.tcl eco/metal.tcl
 METAL_LINES_connect = echo 'METAL_TOP_LEVEL=$(METAL_TOP_LEVEL) METAL_SKEW_PENALTY=$(METAL_SKEW_PENALTY)'
@@ -211,3 +211,8 @@ metal-checks: $(METAL_RESULTS)/6_final.gds $(ECO_KIT)/setRC.tcl $(METAL_SOURCES)
 
 signoff-metal: metal metal-checks
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)_metal
+
+# the used spare cells in yellow and the rerouted wires over the region of the change
+metal-picture: $(METAL_RESULTS)/6_final.def scripts/metal_map.py
+	python3 scripts/metal_map.py $< $(FLOW_PICTURES)/metal-change.png --cells $(METAL_RESULTS)/metal_cells.tsv \
+	  --nets $(METAL_RESULTS)/touched_nets.txt
