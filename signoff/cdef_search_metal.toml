@@ -30,9 +30,9 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/cdef_search/spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "V5"]
+layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "V4"]
 except = ["spare_34_sdfh"]
-reason = "the metal change clocks one spare flop (spare_34_sdfh, the copied flag) from a leaf of the core clock, so it joins the clock tree as a new sink; no cell is added, moved or resized. Touched nets are routed again on M2 to M4, so M6 to M9 and V5 to V9 keep every wire and via"
+reason = "the metal change clocks one spare flop (spare_34_sdfh, the copied flag) from a leaf of the core clock, so it joins the clock tree as a new sink; no cell is added, moved or resized. Touched nets are routed again on M2 to M4, so M5 to M9 and V4 to V9 keep every wire and via, one metal and one via layer more than the change must keep"
 
 # The metal-change database's targets: setup at SS and hold at FF in both modes, no cell added,
 # and no start cell moved, removed or resized. The nets rerouted and the power are recorded.
