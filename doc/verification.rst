@@ -382,6 +382,25 @@ design's clock, SLVT, scan shift and reset checks run on the spare-cell database
 spare, so the spare flops are counted outside the chains while the chain lengths are held to the
 stitch report.
 
+The metal change is verified on patched copies of the RTL, the reference model and the
+testbench (``eco/metal``), with the frozen files unchanged. The model predicts header bit 45 in
+every header, the testbench compares it there, and fails a header whose bit is 1 without the
+frame-start flag, a first result after a core reset whose bit is not 1, or bits 47:46 not 0.
+Directed checks in the registers, commit, stream-error and reset runs hold the bit of named superblocks to the
+value that the interface states, whatever the model predicts. Sign-off's bench, coverage,
+mutants and gate-level checks of the metal-change configuration run on those copies.
+``check-metal`` reads the metal-change DEF against the spare-cell DEF and the patched netlist. It
+fails when a component or a design pin other than those the change table names differs from the
+start, when a used spare cell has an input on a tie or an unused one changed, when the new flop
+is not clocked from the tree under the descriptor register's root, when it is not on a scan link
+from a scan flop to a scan flop, or when the next state of a register behind a used spare cell
+differs from the patched netlist's, exhaustively over its cut points. Its faults leave a used
+input on its tie, leave the flop's clock tied, leave the flop out of its chain with the link
+restored, and move one start cell by a site; ``make check-metal-faults`` plants all four in
+scratch copies. The scan check counts the flops that the change joins to a chain, and the clock
+check holds the new flop's arrival within 10 ps of its leaf's other registers' at every corner
+and mode (``make metal-checks``).
+
 Two checks of the hand-off run outside sign-off's faults. ``make check-views`` reads a view set
 back, and ``make check-views-faults`` shows it failing on bad copies of one: a pin moved to the
 top edge, an obstruction in the notch, a hole in the core's cover, a port missing from the LEF and
