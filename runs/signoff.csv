@@ -41,6 +41,20 @@ cdef_search_lp,setup_slack_ns,0.016725
 cdef_search_lp,synth_cells,50667
 cdef_search_lp,timed_endpoints,43660
 cdef_search_lp,wire_length_um,480590
+cdef_search_metal,bench_sb_cycles,11310
+cdef_search_metal,cell_area_um2,8623.38
+cdef_search_metal,cells_start_changed,0
+cdef_search_metal,core_area_um2,51735.3
+cdef_search_metal,die_area_um2,53775.8
+cdef_search_metal,excepted_endpoints,0
+cdef_search_metal,exceptions,2
+cdef_search_metal,hold_slack_ns,0.007263
+cdef_search_metal,period_ns,0.909
+cdef_search_metal,power_mw,98.6814
+cdef_search_metal,setup_slack_ns,0.016725
+cdef_search_metal,synth_cells,50493
+cdef_search_metal,timed_endpoints,43664
+cdef_search_metal,wire_length_um,481488
 cdef_search_spare,bench_sb_cycles,11310
 cdef_search_spare,cell_area_um2,8623.38
 cdef_search_spare,cells_start_changed,0
