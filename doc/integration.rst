@@ -8,9 +8,11 @@ is a rectangle with the upper-right corner cut away for the loop-restoration sea
 RTL and the outline are frozen at commit 96d9199. Four signed-off databases share that RTL: the
 frozen design (run record Sign-off 03, commit b955edc), its kit-update ECO (run record ECO 02),
 the leakage recovery on the ECO (run record LP 01) and the spare cells on the recovered database
-(run record Spare 01). The current hand-off is the spare-cell database, which has the kit
-update's cell list and extraction rules, the recovered database's leakage and timing, and spare
-cells for metal-only changes (Spare cells section), with views written by ``make spare-views``.
+(run record Spare 01). A fifth, the metal-change database (run record Metal 01), adds header bit
+45 of the result stream to the spare-cell database by metal alone, from a patch of that RTL
+(Metal change section). It is the current hand-off. It has the kit update's cell list and
+extraction rules, the recovered database's leakage and timing, and 79 whole clusters of spare
+cells for later metal-only changes, with views written by ``make metal-views``.
 The ports and registers are specified in the CDEF Strength Search Engine Interface, and the
 design in the CDEF Strength Search Engine Specification.
 
@@ -65,7 +67,9 @@ database's with the updated RC (``make lp-checks`` for the recovered one). The l
 changes no clock tree cell, and each of its 312 swapped registers has 0.014 to 0.028 fF less on
 its clock pin, so its figures equal the ECO's to 0.1 ps. The spare flops' clock pins are tied
 low, so the spare-cell database's figures equal the recovered database's (``make spare-checks``,
-run record Spare 01). The memories' clock pins arrive up to
+run record Spare 01). The metal-change database's figures equal them too, since its one new
+clock sink arrives within 1.1 ps of the 36 registers on its leaf at every corner
+(``make metal-checks``, run record Metal 01). The memories' clock pins arrive up to
 391 ps at SS in both.
 
 
@@ -396,6 +400,10 @@ raise the standard-cell leakage at SS from 0.4044 to 0.4056 mW, and by under 0.0
 FF (``make power-corners`` on the activity of its sign-off run, run record Spare 01, 0.43% above
 sign-off's 98.68 mW at TT).
 
+The metal-change database's totals are 93.92, 99.10 and 107.33 mW at SS, TT and FF, within 3 uW
+of the spare-cell database's, with the same standard-cell leakage (``make power-corners`` on the
+activity of its sign-off run, run record Metal 01).
+
 Scan
 ----
 
@@ -662,7 +670,7 @@ before any new commit, since a commit would otherwise copy the reset values.
 Views
 -----
 
-Four sets of hand-off views are written from the layout, one for each database. The frozen
+Five sets of hand-off views are written from the layout, one for each database. The frozen
 design's views, made before the kit update, are written by ``make views`` into
 ``build/flow/views`` from the signed-off database, with the kit's layer RC and extraction rules as
 installed. The ECO's views, made after the kit update, are written by ``make eco-views`` into
@@ -670,10 +678,12 @@ installed. The ECO's views, made after the kit update, are written by ``make eco
 which raise the unit wire capacitance of M1 to M7 by 10%. ``make eco-views`` copies the ECO's
 database first and records the checksums of the database and GDS that it used in
 ``source.sha256``. The ECO's figures are in the ECO's run record. The recovered database's views
-are written by ``make lp-views`` into ``build/flow/views_lp`` and the spare-cell database's by
-``make spare-views`` into ``build/flow/views_spare`` in the same way, and the latter are the
+are written by ``make lp-views`` into ``build/flow/views_lp``, the spare-cell database's by
+``make spare-views`` into ``build/flow/views_spare`` and the metal-change database's by
+``make metal-views`` into ``build/flow/views_metal`` in the same way, and the last are the
 current hand-off. The first three sets passed ``make check-views`` (run records Release 1.0.1 and
-LP 01), and the spare-cell set passed it too (run record Spare 01).
+LP 01), and the spare-cell and metal-change sets passed it too (run records Spare 01 and
+Metal 01).
 
 .. list-table::
    :header-rows: 1
@@ -755,9 +765,16 @@ finished (run record Route 06).
 The GDS merge leaves out the DEF's placement blockages, which hold nothing that the masks need.
 The notch's blockage came out on layer 31/0 up to release 1.0.
 
-No change has yet been made through the spare cells. A cluster's nine gates and one flop serve a
-small fix; a larger one takes cells from neighbouring clusters, whose centres lie about 32 um
-apart, Manhattan.
-Each change must be timed and signed off on its own, since the delay of a spare gate and its new
-wires adds to the path that it mends. The spare flop gives no scan coverage until a change
-stitches it into a chain.
+One change has been made through the spare cells, the header bit of the metal-change database
+(Metal change section). A cluster's nine gates and one flop serve a small fix; a larger one takes
+cells from neighbouring clusters, whose centres lie about 32 um apart, Manhattan. Each change
+must be timed and signed off on its own, since the delay of a spare gate and its new wires adds
+to the path that it mends. The unused spare flops give no scan coverage until a change stitches
+one into a chain.
+
+The metal change routes every net whose pins it changes again in full, so the clock leaf of a new
+flop and the nets that its gates tap get new wiring on M2 to M4, and a net with wires above M4
+cannot be tapped without re-cutting those masks too. Its next-state logic was mapped onto the
+spare cells by reading the cones of the layout's netlist, with the taps named by net in the
+change table, and is proved by ``make check-metal`` and sign-off's equivalence check. No test
+program was generated for the metal-change netlist.
