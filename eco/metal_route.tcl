@@ -17,18 +17,7 @@ foreach net [$block getNets] {
   if { [$net getName] in $touched } {
     error "[$net getName] was to be routed again but has wires"
   }
-  set shapes [wire_shapes $net]
-  odb::dbWire_destroy [$net getWire]
-  $net setSpecial
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    lassign $shape kind level object x_min y_min x_max y_max
-    if { $kind eq "via" } {
-      odb::dbSBox_create $special $object [expr { ($x_min + $x_max) / 2 }] [expr { ($y_min + $y_max) / 2 }] NONE
-    } else {
-      odb::dbSBox_create $special $object $x_min $y_min $x_max $y_max NONE
-    }
-  }
+  hold_as_special $net [wire_shapes $net]
   incr held
 }
 set unrouted [lmap net [$block getNets] {

@@ -56,17 +56,7 @@ foreach net [$block getNets] {
     lappend free [$net getName]
     continue
   }
-  odb::dbWire_destroy [$net getWire]
-  $net setSpecial
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    lassign $shape kind level object x_min y_min x_max y_max
-    if { $kind eq "via" } {
-      odb::dbSBox_create $special $object [expr { ($x_min + $x_max) / 2 }] [expr { ($y_min + $y_max) / 2 }] NONE
-    } else {
-      odb::dbSBox_create $special $object $x_min $y_min $x_max $y_max NONE
-    }
-  }
+  hold_as_special $net $shapes
   incr held
   incr held_shapes [llength $shapes]
 }

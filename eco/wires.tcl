@@ -32,3 +32,18 @@ proc above_ties { shapes } {
   }
   return 0
 }
+
+# a net's wire given again as special wiring of the same shapes, which the router holds fixed
+proc hold_as_special { net shapes } {
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    lassign $shape kind level object x_min y_min x_max y_max
+    if { $kind eq "via" } {
+      odb::dbSBox_create $special $object [expr { ($x_min + $x_max) / 2 }] [expr { ($y_min + $y_max) / 2 }] NONE
+    } else {
+      odb::dbSBox_create $special $object $x_min $y_min $x_max $y_max NONE
+    }
+  }
+}
