@@ -326,7 +326,10 @@ Sign-off
 
 The whole sign-off run of ``signoff/cdef_search_metal.toml`` with ``--record``, at commit
 645e7a2, took 51 minutes and passed (folder ``build/signoff/cdef_search_metal``, figures
-committed in 3b225f1):
+committed in 3b225f1). The testbench patch took its last revision while this run was under way,
+and the patched copies were written again at that point, so its bench, coverage and mutants may
+have read either revision. The release 1.3 run, from a clean checkout, ran them on the committed
+patches throughout.
 
 .. code-block:: text
 
