@@ -303,8 +303,20 @@ superblocks to the value that the interface states, whatever the model says. The
 before a frame start (1 on that superblock alone), a frame start without a commit (0), a commit in
 mid-frame (0 until the next frame start, 1 there), the first superblock scored after a core reset
 and three dropped ones (1), a core reset in the middle of a copied superblock and of one with a
-commit waiting (no result from it, 1 on the next), and results held back by a stalled result
-stream, with copied and plain headers alternating.
+commit waiting (no result from it, 1 on the next), and headers held at the port by a result
+stream that takes a counted number of beats, while the next superblock starts, with copied and
+plain superblocks in both orders. No new run was added, since the bench list already holds the
+twelve runs that sign-off allows.
+
+The checks were seen to fail on bad designs, built with Verilator in a scratch folder and run
+with sign-off's twelve plusargs: the patched RTL with the frozen model and bench (0 of 12 pass,
+each on its first header), bit 45 held at 0 (0 of 12 pass, also with the model given the same
+error, through the first-result-after-reset check), held at 1, never cleared, loaded in every
+cycle and inverted (0 of 12 pass each), the bit taken from commit alone (6 of 12 fail), the bit
+taken from the frame-start flag alone with the model given the same error (caught by the directed
+check on superblock 506), and the result stream's header bit loaded in every cycle (caught at
+superblock 513 once the held-header case was added, after a first version of the bench had
+missed it).
 
 The first sign-off run without the patched testbench (``--only layout,timing,decks``, folder
 ``metal_try2``) already read the gate-level netlist setting the bit on the first superblock, which
