@@ -435,8 +435,9 @@ with no part in them. A row with no fix says why.
      - The flop loads at every superblock start, scored or dropped, with the
        descriptor, and a header loads only after a scored start. A dropped
        superblock loads 0 and gives no result.
-     - Testbench runs +test=commit, +test=stream_errors, +test=reset_core and
-       +test=reset_reg on the patched copies, and ``make metal-reset-x``
+     - Testbench runs +test=commit, +test=stream_errors, +test=reset_core,
+       +test=reset_reg and +test=reset_both on the patched copies, and
+       ``make metal-reset-x``
    * - LR25
      - The flop and its next-state gate lie in cluster 34 and the header gates
        in cluster 11, about 60 um apart, so the inverted flag crosses the
@@ -461,8 +462,9 @@ with no part in them. A row with no fix says why.
      - Low
      - The interface now says commit must be 1 before the edge at which the
        core takes the buffer set.
-     - Testbench run +test=commit on the patched copies (a commit written
-       while a frame-start superblock waits)
+     - Testbench run +test=commit on the patched copies writes a commit while a
+       frame-start superblock waits. No run aims at the start edge itself,
+       which the ports do not show.
    * - LR28
      - The plan's placement rule named the complete cluster nearest the cell,
        yet after the flop is taken its cluster is no longer complete, so the
