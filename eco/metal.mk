@@ -213,6 +213,6 @@ signoff-metal: metal metal-checks
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)_metal
 
 # the used spare cells in yellow and the rerouted wires over the region of the change
-metal-picture: $(METAL_RESULTS)/6_final.def scripts/metal_map.py
+metal-picture: $(METAL_RESULTS)/6_final.def scripts/metal_map.py eco/metal_layers.py
 	python3 scripts/metal_map.py $< $(FLOW_PICTURES)/metal-change.png --cells $(METAL_RESULTS)/metal_cells.tsv \
 	  --nets $(METAL_RESULTS)/touched_nets.txt

@@ -12,19 +12,26 @@ PIECE = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)((?:\s+\([^)]*\))+)(?:\s
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
+def paths(statement):
+    """Each wire path of a net: its layer, its points with repeated coordinates resolved, and its
+    patch and via, if any."""
+    for match in PIECE.finditer(statement):
+        layer, points, patch, via = match.groups()
+        x = y = None
+        coordinates = []
+        for px, py in POINT.findall(points):
+            x = x if px == "*" else px
+            y = y if py == "*" else py
+            coordinates.append((x, y))
+        yield layer, coordinates, patch, via
+
+
 def pieces(path, section):
-    """Wire segments and vias of every net, as (layer, net, shape) with repeated points resolved."""
+    """Wire segments and vias of every net, as (layer, net, shape)."""
     found = collections.Counter()
     for statement in statements(path, section):
         name = statement.split()[1]
-        for match in PIECE.finditer(statement):
-            layer, points, patch, via = match.groups()
-            x = y = None
-            coordinates = []
-            for px, py in POINT.findall(points):
-                x = x if px == "*" else px
-                y = y if py == "*" else py
-                coordinates.append((x, y))
+        for layer, coordinates, patch, via in paths(statement):
             if len(coordinates) > 1:
                 found[(layer, name, tuple(coordinates))] += 1
             if patch:

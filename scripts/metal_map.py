@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import re
 import sys
 
 from png_picture import write_png
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
 from def_reader import is_physical, read_def, statements  # noqa: E402
+from metal_layers import paths  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Map of a metal change: its spare cells and rerouted wires")
 parser.add_argument("def_file")
@@ -29,14 +29,9 @@ for statement in statements(args.def_file, "NETS"):
     name = statement.split()[1]
     if name not in touched:
         continue
-    for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)((?:\s+\(\s*\S+\s+\S+(?:\s+\S+)?\s*\))+)", statement):
-        previous = None
-        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", points):
-            x = previous[0] if x == "*" else int(x)
-            y = previous[1] if y == "*" else int(y)
-            if previous is not None:
-                segments.append((layer, previous, (x, y)))
-            previous = (x, y)
+    for layer, coordinates, _, _ in paths(statement):
+        points = [(int(x), int(y)) for x, y in coordinates]
+        segments.extend((layer, start, end) for start, end in zip(points, points[1:]))
 if not segments:
     sys.exit(f"no wires of the rerouted nets in {args.def_file}")
 
