@@ -1,6 +1,6 @@
 set settings {top cdef_search lanes {} threads 4}
 foreach word $argv {
-    if {![regexp {^([a-z]+)=(.*)$} $word -> key value]} { error "synth.tcl: expected key=value, got '$word'" }
+    if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: expected key=value, got '$word'" }
     dict set settings $key $value
 }
 foreach key {out sdc libs rtl} {
@@ -22,6 +22,11 @@ set_dont_use {DFFHQx4*}
 
 # registers take the first Vt, LVT, as in the stock flow
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# cells that a kit update bans, as a list of name patterns
+if {[dict exists $settings banned] && [dict get $settings banned] ne ""} {
+    set_dont_use [dict get $settings banned]
+}
 
 set parameters {}
 if {[dict get $settings lanes] ne ""} { set parameters [list -parameter LANES=[dict get $settings lanes]] }
