@@ -4,8 +4,8 @@
 SPARE_BUILD = $(BUILD)/spare
 SPARE_RESULTS = $(FLOW_BUILD)/results/asap7/cdef_search/spare
 SPARE_REPORTS = $(FLOW_BUILD)/reports/asap7/cdef_search/spare
-SPARE_START = $(LP_RESULTS)/6_final.odb
-SPARE_START_DEF = $(LP_RESULTS)/6_final.def
+SPARE_START ?= $(LP_RESULTS)/6_final.odb
+SPARE_START_DEF ?= $(LP_RESULTS)/6_final.def
 SPARE_THREADS ?= 8
 SPARE_RUN = $(PNR) -no_init -threads $(SPARE_THREADS) -exit
 SPARE_CONFIG = signoff/$(TOP)_spare.toml
@@ -89,7 +89,7 @@ $(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/spare_final.inputs | flow-tool
 	ECO_START=$(SPARE_RESULTS)/spare_4_fill.odb ECO_RESULTS=$(SPARE_RESULTS) \
 	$(SPARE_RUN) eco/final.tcl > $(SPARE_RESULTS)/spare_5_final.log 2>&1 \
 	  || { tail -20 $(SPARE_RESULTS)/spare_5_final.log; exit 1; }
-	cp constraints/func.sdc $(SPARE_RESULTS)/6_final.sdc
+	cp $(FLOW_SDC) $(SPARE_RESULTS)/6_final.sdc
 
 $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
 	rm -f $@

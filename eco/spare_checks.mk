@@ -5,7 +5,7 @@ SPARE_FAULTS = $(BUILD)/spare/faults
 SPARE_CHECK_PITCH = 20
 
 SPARE_CHECK_LEFS = $(foreach flavor,R L SL,--lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
-SPARE_CHECK_RUN = python3 eco/check_spare.py --start $(LP_RESULTS)/6_final.def --mix eco/spare_mix.tsv \
+SPARE_CHECK_RUN = python3 eco/check_spare.py --start $(SPARE_START_DEF) --mix eco/spare_mix.tsv \
 	$(SPARE_CHECK_LEFS) --pitch $(SPARE_CHECK_PITCH)
 SPARE_FAULT_RUN = python3 tests/own/spare_faults.py --mix eco/spare_mix.tsv $(SPARE_CHECK_LEFS)
 

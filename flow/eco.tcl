@@ -48,6 +48,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# cells that an updated kit bans
+if { [info exists ::env(FLOW_BANNED)] && $::env(FLOW_BANNED) ne "" } {
+  set_dont_use $::env(FLOW_BANNED)
+}
+
 # The HB delay cells serve hold only, and stay out of the setup repair.
 set_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -6,14 +6,17 @@ FLOW_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
 FLOW_THREADS ?= 6
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/cdef_search/base
 FLOW_PICTURES ?= $(CURDIR)/runs
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
+FLOW_LIMITS_FILE ?= signoff/cdef_search.limits.toml
 
 # The platform sets its own DONT_USE_CELLS, which only the command line overrides.
 # Scan flops, clock gates and the xp cells stay usable, and DFFHQx4 stays banned because
 # it has no scan twin.
-FLOW_DONT_USE = DFFHQx4_ASAP7_75t_*
+FLOW_DONT_USE ?= DFFHQx4_ASAP7_75t_*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) SET_RC_TCL=$(FLOW_RC_TCL) RCX_RULES=$(FLOW_RCX_RULES) \
 	FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	KLAYOUT_TECH_FILE=$(FLOW_STREAM_TECH) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -21,6 +24,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefi
 FLOW_RUN = $(PNR) -no_init -threads $(FLOW_THREADS) -exit
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(CURDIR)/flow/config.mk)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# layer RC and extraction rules, and further inputs of every stage, such as an updated kit's files
+FLOW_RC_TCL ?= $(FLOW_PLATFORM)/setRC.tcl
+FLOW_RCX_RULES ?= $(FLOW_PLATFORM)/rcx_patterns.rules
+FLOW_MORE_INPUTS ?=
+FLOW_BANNED ?=
 FLOW_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*))) \
 	$(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -45,15 +54,15 @@ PLACE_HOOKS = $(addprefix flow/,common.tcl outline.tcl footprint.tcl pins.tcl ma
 CTS_HOOKS = flow/cts.tcl flow/post_cts.tcl
 ROUTE_HOOKS = flow/post_global_route.tcl flow/pre_detail_route.tcl
 FINAL_HOOKS = flow/layer_rc.tcl
-FLOW_INPUTS_place = $(PLACE_HOOKS) $(patsubst $(CURDIR)/%,%,$(FLOW_NETLIST) $(FLOW_SDC))
-FLOW_INPUTS_cts = $(CTS_HOOKS)
-FLOW_INPUTS_route = $(ROUTE_HOOKS)
-FLOW_INPUTS_final = $(FINAL_HOOKS)
-FLOW_LINES_place = grep -v -E '^export ($(CTS_SETTINGS)|$(ROUTE_SETTINGS)|$(FINAL_SETTINGS)) ' flow/config.mk; \
+FLOW_INPUTS_place = $(PLACE_HOOKS) $(patsubst $(CURDIR)/%,%,$(FLOW_NETLIST) $(FLOW_SDC)) $(FLOW_MORE_INPUTS)
+FLOW_INPUTS_cts = $(CTS_HOOKS) $(FLOW_MORE_INPUTS)
+FLOW_INPUTS_route = $(ROUTE_HOOKS) $(FLOW_MORE_INPUTS)
+FLOW_INPUTS_final = $(FINAL_HOOKS) $(FLOW_MORE_INPUTS)
+FLOW_LINES_place = grep -h -v -E '^export ($(CTS_SETTINGS)|$(ROUTE_SETTINGS)|$(FINAL_SETTINGS)) ' $(FLOW_CONFIG_FILES); \
 	echo 'FROZEN_OUTLINE=$(FROZEN_OUTLINE) DONT_USE=$(FLOW_DONT_USE)'
-FLOW_LINES_cts = grep -E '^export ($(CTS_SETTINGS)) ' flow/config.mk
-FLOW_LINES_route = grep -E '^export ($(ROUTE_SETTINGS)) ' flow/config.mk
-FLOW_LINES_final = grep -E '^export ($(FINAL_SETTINGS)) ' flow/config.mk
+FLOW_LINES_cts = grep -h -E '^export ($(CTS_SETTINGS)) ' $(FLOW_CONFIG_FILES)
+FLOW_LINES_route = grep -h -E '^export ($(ROUTE_SETTINGS)) ' $(FLOW_CONFIG_FILES)
+FLOW_LINES_final = grep -h -E '^export ($(FINAL_SETTINGS)) ' $(FLOW_CONFIG_FILES)
 
 $(FLOW_RESULTS)/place.inputs: $(FLOW_NETLIST) $(FLOW_SDC)
 
@@ -84,12 +93,12 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	FLOW_DESIGN=$< FLOW_DEF=$@ $(FLOW_RUN) $(CURDIR)/flow/write_def.tcl
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	FLOW_DESIGN=$< FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_DESIGN=$< FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG="$(addprefix $(CURDIR)/,$(FLOW_CONFIG_FILES))" \
 	$(FLOW_RUN) $(CURDIR)/scripts/check_floorplan.tcl
 
 FLOW_TIMING_ENV = FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_RESULTS=$(FLOW_RESULTS) \
 	FLOW_REPORTS=$(FLOW_BUILD)/reports/asap7/cdef_search/base FLOW_LIBS="$(FLOW_SLOW_LIBS)" \
-	FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl FLOW_FASTROUTE=$(FLOW_PLATFORM)/fastroute.tcl \
+	FLOW_RC=$(FLOW_RC_TCL) FLOW_FASTROUTE=$(FLOW_PLATFORM)/fastroute.tcl \
 	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4
 
@@ -103,8 +112,8 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 	@grep -h -E "^(func|shift|placed) " $(FLOW_RESULTS)/placed_func.log $(FLOW_RESULTS)/placed_shift.log
 
 drop-estimate: $(FLOW_RESULTS)/3_place.odb
-	FLOW_DESIGN=$< FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
-	FLOW_SCRIPTS=$(CURDIR)/flow FLOW_LIMITS=$(CURDIR)/signoff/cdef_search.limits.toml FLOW_VOLTAGE=0.63 \
+	FLOW_DESIGN=$< FLOW_SDC=$(FLOW_SDC) FLOW_LIBS="$(FLOW_SLOW_LIBS)" FLOW_RC=$(FLOW_RC_TCL) \
+	FLOW_SCRIPTS=$(CURDIR)/flow FLOW_LIMITS=$(CURDIR)/$(FLOW_LIMITS_FILE) FLOW_VOLTAGE=0.63 \
 	FLOW_REPORTS=$(FLOW_BUILD)/reports/asap7/cdef_search/base \
 	$(FLOW_RUN) $(CURDIR)/flow/drop_estimate.tcl > $(FLOW_RESULTS)/drop_estimate.log 2>&1 \
 	|| { tail -20 $(FLOW_RESULTS)/drop_estimate.log; exit 1; }
@@ -134,11 +143,13 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib %_250407.lib.gz,$
 	$(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 STAGE_DESIGN_cts = 4_cts.odb
 STAGE_DESIGN_grt = 5_1_grt.odb
+STAGE_DESIGN_routed = 5_3_fillcell.odb
 STAGE_DESIGN_route = 5_route.odb
 STAGE_DESIGN_final = 6_final.odb
 STAGE_DESIGN_eco = 5_route_eco.odb
 STAGE_PARASITICS_cts = placement
 STAGE_PARASITICS_grt = global_routing
+STAGE_PARASITICS_routed = extraction
 STAGE_PARASITICS_route = extraction
 STAGE_PARASITICS_final = extraction
 STAGE_PARASITICS_eco = extraction
@@ -157,7 +168,7 @@ timing-%:
 	    log=$(FLOW_RESULTS)/timing_$*_$${mode}_$$corner.log; \
 	    $(FLOW_TIMING_ENV) FLOW_DESIGN=$(FLOW_RESULTS)/$(STAGE_DESIGN_$*) FLOW_STAGE=$* FLOW_MODE=$$mode FLOW_MODE_SDC=$$sdc \
 	    FLOW_CORNER=$$corner FLOW_LIBS="$$libs" FLOW_PARASITICS=$(STAGE_PARASITICS_$*) \
-	    FLOW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	    FLOW_RCX=$(FLOW_RCX_RULES) \
 	    $(FLOW_RUN) $(CURDIR)/flow/stage_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -h "^$* " $$log; \
 	  done; \
@@ -167,9 +178,31 @@ grt: $(FLOW_RESULTS)/4_cts.odb | flow-tool
 	$(FLOW_MAKE) do-5_1_grt
 
 # global route, detailed route and fill
+ifeq ($(FLOW_ROUTE_ECO),)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.inputs | flow-tool
 	rm -f $(FLOW_RESULTS)/5_*.odb
 	$(FLOW_MAKE) do-route
+else
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.inputs | flow-tool
+	rm -f $(FLOW_RESULTS)/5_*.odb
+	$(FLOW_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# An ECO round on the routed database repairs the setup and hold ends that the router's
+# wires leave short of their margins, and its result is the routed stage's database.
+FLOW_INPUTS_eco = flow/eco.tcl $(FLOW_SDC) $(FLOW_MORE_INPUTS)
+FLOW_LINES_eco = echo 'ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) BANNED=$(FLOW_BANNED)'
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/eco.inputs | flow-tool
+	rm -f $@ $(FLOW_RESULTS)/6_*.odb
+	@$(FLOW_TIMING_ENV) FLOW_DESIGN=$< FLOW_MODE_SDC=$(FLOW_SDC) \
+	FLOW_SLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" \
+	FLOW_RCX=$(FLOW_RCX_RULES) ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) FLOW_BANNED='$(FLOW_BANNED)' FLOW_ECO_DESIGN=$(FLOW_RESULTS)/5_4_eco.odb \
+	FLOW_ECO_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	$(FLOW_RUN) $(CURDIR)/flow/eco.tcl > $(FLOW_RESULTS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_RESULTS)/5_4_eco.log; exit 1; }
+	@grep -E "^ECO|worst slack|violations are left" $(FLOW_RESULTS)/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+endif
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -209,8 +242,8 @@ ECO_HOLD_MARGIN ?= $(call flow_setting,HOLD_SLACK_MARGIN)
 eco-fix: $(FLOW_RESULTS)/5_route.odb | flow-tool
 	@$(FLOW_TIMING_ENV) FLOW_DESIGN=$< FLOW_MODE_SDC=$(FLOW_SDC) \
 	FLOW_SLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" \
-	FLOW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_ECO_DESIGN=$(FLOW_RESULTS)/5_route_eco.odb \
+	FLOW_RCX=$(FLOW_RCX_RULES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_BANNED='$(FLOW_BANNED)' FLOW_ECO_DESIGN=$(FLOW_RESULTS)/5_route_eco.odb \
 	FLOW_ECO_SDC=$(FLOW_RESULTS)/5_route_eco.sdc \
 	$(FLOW_RUN) $(CURDIR)/flow/eco.tcl > $(FLOW_RESULTS)/eco.log 2>&1 || { tail -20 $(FLOW_RESULTS)/eco.log; exit 1; }
 	@grep -E "^ECO|worst slack|violations are left" $(FLOW_RESULTS)/eco.log
@@ -259,7 +292,7 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/vie
 	@first=1; for corner in $(VIEW_CORNERS); do \
 	  case $$corner in SS) libs="$(CORNER_LIBS_slow)";; FF) libs="$(CORNER_LIBS_fast)";; *) libs="$(CORNER_LIBS_typical)";; esac; \
 	  FLOW_DESIGN=$(FLOW_RESULTS)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(FLOW_VIEWS) \
-	  FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl FLOW_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules \
+	  FLOW_RC=$(FLOW_RC_TCL) FLOW_RCX=$(FLOW_RCX_RULES) \
 	  FLOW_VIEW_SDC=$(FLOW_VIEWS)/view.sdc FLOW_WRITE_SHARED=$$first \
 	  $(FLOW_RUN) $(CURDIR)/flow/views.tcl > $(FLOW_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_VIEWS)/views_$$corner.log; exit 1; }; \

@@ -9,13 +9,16 @@ proc pass { message } {
 
 # flow settings
 set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if { [regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+# settings of the flow, a later file overriding an earlier one
+foreach file $::env(FLOW_CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] "\n"] {
+    if { [regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 proc setting { name } {
   if { ![dict exists $::settings $name] } {
     error "setting $name is missing from $::env(FLOW_CONFIG)"

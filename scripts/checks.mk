@@ -95,6 +95,8 @@ CLOCK_SLEW_LIMIT = 60
 # they may be, in ps
 CLOCK_WATCH ?=
 CLOCK_WATCH_MARGIN = 10
+CLOCK_SDC_func ?= constraints/func.sdc
+CLOCK_SDC_shift ?= constraints/shift.sdc
 CLOCK_RC ?= $(CHECK_PLATFORM)/setRC.tcl
 CLOCK_RCX ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
@@ -109,7 +111,7 @@ clock-check: scripts/clock_tree.tcl
 	@rm -f $(CHECKS)/clock/*.spef
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF TT, \
-	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_MODE=$(mode) CHECK_SDC=constraints/$(mode).sdc CHECK_CORNER=$(corner) \
+	CHECK_DESIGN=$(CLOCK_DESIGN) CHECK_MODE=$(mode) CHECK_SDC=$(CLOCK_SDC_$(mode)) CHECK_CORNER=$(corner) \
 		CHECK_LIBS='$(call check_libs,$(corner))' CHECK_CLOCKS='clk reg_clk' CHECK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 		CHECK_RC=$(CLOCK_RC) CHECK_RCX_RULES=$(CLOCK_RCX) \
 		CHECK_SPEF=$(CHECKS)/clock/extracted.spef $(if $(CLOCK_WATCH),CHECK_WATCH='$(CLOCK_WATCH)' CHECK_WATCH_MARGIN=$(CLOCK_WATCH_MARGIN)) \
