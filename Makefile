@@ -20,6 +20,10 @@ SLOW_LIBS = $(foreach vt,$(VTS),\
 	$(LIB_DIR)/fakeram_256x128.lib \
 	$(LIB_DIR)/fakeram_256x64.lib
 
+# constraints and further settings of the synthesis script, such as banned cells
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_OPTIONS ?=
+
 # empty keeps the value that the RTL sets
 LANES ?=
 SWEEP_LANES = 4 5 6 7 8
@@ -32,10 +36,11 @@ $(SYNTH_OUT)/lanes.txt: FORCE
 	@mkdir -p $(@D)
 	@echo '$(LANES)' | cmp -s - $@ || echo '$(LANES)' > $@
 
-$(SYNTH_OUT)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc $(SYNTH_DEPS) $(SYNTH_OUT)/lanes.txt
+$(SYNTH_OUT)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_DEPS) $(SYNTH_OUT)/lanes.txt
 	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
 	@echo "synthesis of $(TOP), LANES $(or $(LANES),as in the RTL), log in $(@D)/synth.log"
-	@$(SYNTH) out=$(@D) sdc=constraints/func.sdc libs='$(SLOW_LIBS)' rtl='$(RTL_FILES)' lanes=$(LANES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@$(SYNTH) out=$(@D) sdc=$(SYNTH_SDC) libs='$(SLOW_LIBS)' rtl='$(RTL_FILES)' lanes=$(LANES) $(SYNTH_OPTIONS) \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@cat $(@D)/counts.txt
 
 # one synthesis at a time, to hold the thread count
@@ -70,6 +75,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include eco/metal_checks.mk
 -include scripts/views.mk
 -include scripts/faults.mk
+-include fast/fast.mk
+-include tb/extra/extra.mk
 
 # the layout flow names the synthesized netlist by its full path
 $(CURDIR)/$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/$(TOP).v
@@ -102,8 +109,9 @@ early: $(PLACED).def
 
 # The landing checks: bench, coverage and mutants, and beside them the flow through placement
 # with its floorplan check, equivalence of the placed netlist and the early sign-off of its
-# constraints. Each step runs whatever the others gave, and the last line counts them.
-CI_FLOW_STEPS = place check-floorplan equiv-placed early
+# constraints, for the 1.1 GHz design and for the 1.2 GHz grade. Each step runs whatever the
+# others gave, and the last line counts them.
+CI_FLOW_STEPS = place check-floorplan equiv-placed early fast-place fast-check-floorplan fast-equiv-placed fast-early
 
 ci:
 	@mkdir -p $(BUILD)
@@ -124,23 +132,27 @@ ci:
 	test $$failed -eq 0
 
 # Every level from a clean checkout to GDS: the frozen design, its kit-update ECO, the leakage
-# recovery on that, the spare cells on the recovered database and the metal change on those,
-# each with its own checks and its whole sign-off run; then the power of all five at every
-# corner with the activity of those runs, the recovery's leakage target, and the hand-off views
-# of each, read back. The steps go on when one fails, and the target fails if any step did.
-signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks metal metal-synth metal-checks
+# recovery on that, the spare cells on the recovered database, the metal change on those and
+# the 1.2 GHz grade, each with its own checks and its whole sign-off run; then the power of all
+# six at every corner with the activity of those runs, the recovery's leakage target, and the
+# hand-off views of each, read back. The steps go on when one fails, and the target fails if
+# any step did.
+signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks metal metal-synth metal-checks \
+		fast-spare fast-checks
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_lp || status=1; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_spare || status=1; \
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_metal || status=1; \
-	$(MAKE) --no-print-directory power-corners || status=1; \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_fast || status=1; \
+	$(MAKE) --no-print-directory power-corners fast-power-corners || status=1; \
 	$(MAKE) --no-print-directory lp-targets || status=1; \
-	$(MAKE) --no-print-directory views eco-views lp-views spare-views metal-views || status=1; \
+	$(MAKE) --no-print-directory views eco-views lp-views spare-views metal-views fast-views || status=1; \
 	for views in $(FLOW_VIEWS) $(FLOW_VIEWS)_eco $(FLOW_VIEWS)_lp $(FLOW_VIEWS)_spare $(FLOW_VIEWS)_metal; do \
 	  $(MAKE) --no-print-directory check-views VIEWS_DIR=$$views || status=1; \
 	done; \
+	$(MAKE) --no-print-directory fast-check-views || status=1; \
 	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V

@@ -193,7 +193,7 @@ METAL_CHECK_VARIABLES = CHECKS=$(METAL_CHECKS) CLOCK_DESIGN=$(METAL_RESULTS)/6_f
 	RESET_X_NETLIST=$(METAL_RESULTS)/6_final.v RESET_X_RTL='$(METAL_RTL_FILES)' CLOCK_RC=$(ECO_KIT)/setRC.tcl CLOCK_RCX=$(ECO_KIT)/rcx_patterns.rules \
 	CLOCK_WATCH='$(METAL_FLOPS)' SCAN_JOINED='$(METAL_FLOPS)'
 METAL_FLOPS = $(shell awk -F'\t' '$$4 == "sdfh" { print $$2 }' $(METAL_RESULTS)/metal_cells.tsv 2>/dev/null)
-METAL_OWN_CHECKS = check-metal metal-equiv metal-layers metal-banned
+METAL_OWN_CHECKS = check-metal metal-equiv metal-layers metal-banned extra-bench-metal
 METAL_FROZEN_CHECKS = $(addprefix metal-,$(FROZEN_OWN_CHECKS))
 
 .PHONY: metal-layers metal-banned $(METAL_FROZEN_CHECKS)

@@ -64,6 +64,8 @@ VIEWS_MEMORY = fakeram_256x128
 # the kit's own layer map, beside the stream map of the flow's KLayout technology
 PDK_ROOT ?= /opt/pdk
 VIEWS_KIT_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+VIEWS_REFERENCE_func ?= constraints/func.sdc
+VIEWS_REFERENCE_shift ?= constraints/shift.sdc
 VIEWS_SITE = $(shell sed -n 's/^export PLACE_SITE *?*= *//p' $(FLOW_PLATFORM)/config.mk)
 
 check_views = $(VIEWS_PYTHON) scripts/check_views.py --views $(1) --top $(TOP) --rtl rtl/$(TOP).sv \
@@ -72,7 +74,7 @@ check_views = $(VIEWS_PYTHON) scripts/check_views.py --views $(1) --top $(TOP) -
 	--layer-map $(FLOW_PLATFORM)/KLayout/asap7.lyt --site '$(VIEWS_SITE)' --memory $(VIEWS_MEMORY) \
 	--signal-layers $(VIEWS_SIGNAL_LAYERS) --grid-layers $(VIEWS_GRID_LAYERS) --work $(VIEWS_CHECKS)/$(2) \
 	--sta '$(STA)' --sdc-tcl scripts/check_sdc_view.tcl --kit-layer-map $(VIEWS_KIT_LAYER_MAP) \
-	--reference func constraints/func.sdc --reference shift constraints/shift.sdc
+	--reference func $(VIEWS_REFERENCE_func) --reference shift $(VIEWS_REFERENCE_shift)
 
 check-views: scripts/check_views.py scripts/check_views.tcl scripts/check_sdc_view.tcl | flow-tool
 	@$(call check_views,$(VIEWS_DIR),$(notdir $(patsubst %/,%,$(VIEWS_DIR))))
@@ -86,7 +88,7 @@ check-views-faults: tests/own/views_faults.py scripts/check_views.py scripts/che
 	@rm -rf $(VIEWS_FAULTS)
 	@$(VIEWS_PYTHON) tests/own/views_faults.py --views $(VIEWS_DIR) --out $(VIEWS_FAULTS) --top $(TOP) \
 	  --config flow/config.mk --lefs $(FLOW_LEFS) --site '$(VIEWS_SITE)' --signal-layers $(VIEWS_SIGNAL_LAYERS) \
-	  --mode-sdc func constraints/func.sdc --mode-sdc shift constraints/shift.sdc
+	  --mode-sdc func $(VIEWS_REFERENCE_func) --mode-sdc shift $(VIEWS_REFERENCE_shift)
 	@status=0; for copy in $$(cat $(VIEWS_FAULTS)/copies.txt); do \
 	  $(call check_views,$(VIEWS_FAULTS)/$$copy,faults/$$copy) > $(VIEWS_FAULTS)/$$copy.log 2>&1; \
 	  result=$$?; \
