@@ -87,10 +87,11 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/eco_final.inputs | flow-tool
 	$(ECO_RUN) eco/final.tcl > $(ECO_RESULTS)/eco_3_final.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco_3_final.log; exit 1; }
 	cp constraints/func.sdc $(ECO_RESULTS)/6_final.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(FLOW_STREAM_TECH) scripts/gds_time.py
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs/asap7/cdef_search/eco
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-gds
+	$(GDS_FIXED_TIME) $@
 
 # the checksums of the frozen database that the ECO starts from
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_start.inputs

@@ -60,10 +60,11 @@ $(LP_RESULTS)/6_final.def: $(LP_RESULTS)/lp_final.inputs | flow-tool
 	$(LP_RUN) eco/final.tcl > $(LP_RESULTS)/lp_2_final.log 2>&1 || { tail -20 $(LP_RESULTS)/lp_2_final.log; exit 1; }
 	cp constraints/func.sdc $(LP_RESULTS)/6_final.sdc
 
-$(LP_RESULTS)/6_final.gds: $(LP_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
+$(LP_RESULTS)/6_final.gds: $(LP_RESULTS)/6_final.def $(FLOW_STREAM_TECH) scripts/gds_time.py
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs/asap7/cdef_search/lp
 	$(FLOW_MAKE) FLOW_VARIANT=lp do-gds
+	$(GDS_FIXED_TIME) $@
 
 lp: $(LP_RESULTS)/6_final.gds
 	@cd $(LP_RESULTS) && sha256sum 6_final.def

@@ -147,10 +147,11 @@ $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/metal_final.inputs | flow-tool
 	  || { tail -20 $(METAL_RESULTS)/metal_5_final.log; exit 1; }
 	cp constraints/func.sdc $(METAL_RESULTS)/6_final.sdc
 
-$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def $(FLOW_STREAM_TECH) scripts/gds_time.py
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs/asap7/cdef_search/metal
 	$(FLOW_MAKE) FLOW_VARIANT=metal do-gds
+	$(GDS_FIXED_TIME) $@
 
 metal: $(METAL_RESULTS)/6_final.gds
 	@cd $(METAL_RESULTS) && sha256sum 6_final.def

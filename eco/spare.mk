@@ -91,10 +91,11 @@ $(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/spare_final.inputs | flow-tool
 	  || { tail -20 $(SPARE_RESULTS)/spare_5_final.log; exit 1; }
 	cp $(FLOW_SDC) $(SPARE_RESULTS)/6_final.sdc
 
-$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.def $(FLOW_STREAM_TECH)
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.def $(FLOW_STREAM_TECH) scripts/gds_time.py
 	rm -f $@
 	mkdir -p $(FLOW_BUILD)/logs/asap7/cdef_search/spare
 	$(FLOW_MAKE) FLOW_VARIANT=spare do-gds
+	$(GDS_FIXED_TIME) $@
 
 spare: $(SPARE_RESULTS)/6_final.gds
 	@cd $(SPARE_RESULTS) && sha256sum 6_final.def

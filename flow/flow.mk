@@ -216,6 +216,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/final.i
 # that the kit's layer map does not name, and it holds nothing that the mask needs.
 FLOW_STREAM_TECH = $(FLOW_BUILD)/stream/asap7.lyt
 
+# every GDS is written with fixed dates, so that a rebuild gives the same file
+GDS_FIXED_TIME = python3 $(CURDIR)/scripts/gds_time.py
+
 $(FLOW_STREAM_TECH): FORCE
 	@mkdir -p $(@D)
 	@sed 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' \
@@ -224,8 +227,9 @@ $(FLOW_STREAM_TECH): FORCE
 	  || { echo "$(FLOW_PLATFORM)/KLayout/asap7.lyt has no placement blockage setting"; rm $@.new; exit 1; }
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_STREAM_TECH) | flow-tool
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_STREAM_TECH) scripts/gds_time.py | flow-tool
 	$(FLOW_MAKE) do-gds
+	$(GDS_FIXED_TIME) $@
 
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
