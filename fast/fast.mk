@@ -28,7 +28,10 @@ $(FAST_PLATFORM)/setRC.tcl: $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules
 FAST_SETUP_MARGIN = 15
 FAST_HOLD_MARGIN = 5
 
-FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN_JSON=fast/design.json \
+# the recorded runs of the grade's layout used 8 threads, and the count is pinned so that they repeat
+FAST_THREADS = 8
+
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN_JSON=fast/design.json FLOW_THREADS=$(FAST_THREADS) \
 	SYNTH_SDC=constraints/fast/func.sdc SYNTH_OPTIONS="banned='$(FAST_BANNED)'" \
 	FLOW_SDC=$(CURDIR)/constraints/fast/func.sdc FLOW_CONFIG=$(CURDIR)/fast/config.mk \
 	FLOW_CONFIG_FILES="flow/config.mk fast/config.mk" FLOW_DONT_USE='DFFHQx4_ASAP7_75t_* $(FAST_BANNED)' \
