@@ -482,3 +482,91 @@ with no part in them. A row with no fix says why.
      - The specification now names the data registers without reset and
        says that each is loaded before it is read.
      - ``make metal-reset-x`` (no control output unknown after reset)
+
+
+1.2 GHz grade
+-------------
+
+The specification's section on the grade was read before the grade's layout was
+handed off, by a reviewer with no part in it who had only the requirements, the
+specification and that section. Rows GR1 to GR8 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR1
+     - The pixel memory read fails by 10 ps on the hand-off's layout at
+       833 ps, yet the section gave the memory classes to a floorplan that
+       changes nothing, so no step named would recover them.
+     - Medium
+     - The section gives the memory reads and writes to synthesis and the
+       flow, and keeps the floorplan because on the grade's layout the reads
+       keep 91 ps and the writes 142 ps.
+     - ``make fast-class-timing`` and sign-off's slack check (run record
+       Fast 03)
+   * - GR2
+     - The budget table ignored the 5% OCV: a deblocked input path of 480 ps
+       meets the 483-ps budget, but with the 1.05 derate it takes 504 ps.
+       ``clk`` and ``reg_clk`` share no tree, so a crossing gets no common-path
+       credit and also loses 5% of both insertion delays.
+     - Medium
+     - The section states that budgets are before OCV, gives the budget
+       divided by 1.05 for the main rows, and gives the crossing loss on the
+       grade's trees (33 ps at SS).
+     - Sign-off's slack check, which times with the derate (run record
+       Fast 03)
+   * - GR3
+     - The section did not say that the grade's RTL is the frozen RTL with the
+       metal change's patch, so a synthesis of the frozen RTL would build a
+       grade without header bit 45 and still pass its own equivalence check.
+     - Medium
+     - The section names the patched RTL for synthesis, equivalence and the
+       testbench. The grade's copy is made by ``make fast-sources`` from the
+       same patches as the metal change's, and its design file lists that
+       copy.
+     - Sign-off's bench and equivalence checks on the grade, with the patched
+       testbench comparing bit 45 in every header
+   * - GR4
+     - Spare clusters serve no function, and a spare flop off the chains would
+       break full scan or load the tree.
+     - Medium
+     - No change: the grade must take a metal-only change, as the hand-off
+       can, so it carries the hand-off's clusters. The section now says that
+       spare flops stay off the chains with their clock and inputs tied and
+       that spare cells count in the SLVT share and area, as sign-off and the
+       own checks count them.
+     - ``make fast-checks`` (check-spare, scan shift, SLVT share)
+   * - GR5
+     - The section said every budget shrinks by 76 ps, but the register file
+       and AXI4-Lite budgets shrink by 152 ps (888 to 736 ps at the ports).
+     - Low
+     - The section gives 152 ps for the ``reg_clk`` classes.
+     - Text only
+   * - GR6
+     - The memory rows named a derate on setup and hold that the write row did
+       not apply, and no row gave the hold at the memory inputs, now signed
+       off at FF and TT.
+     - Low
+     - The derate applies to the memory's delays only, and a row gives the
+       58 ps of hold at each memory input.
+     - Sign-off's hold check at FF (run record Fast 03)
+   * - GR7
+     - The outline is fixed and the netlist larger, so the starting
+       utilization rises above 54%, while the section gave no figure.
+     - Low
+     - The section gives 54.43% at the grade's floorplan, within the 1% that
+       the floorplan check allows.
+     - ``make fast-checks`` (check-floorplan)
+   * - GR8
+     - The scan ports had a functional-mode budget and shift mode had no row.
+     - Low
+     - The table gives every port 5,970 ps in shift mode, and the text says
+       why the scan ports keep a budget in functional mode (the scan input and
+       output paths are timed there).
+     - Sign-off's slack check in both modes

@@ -435,8 +435,9 @@ Requests that meet
      - The bit stays set.
    * - A register reset while commit is 1
      - The copy takes place whole, if the core starts a frame-start superblock
-       before the register file clears, or not at all. The pending set and
-       commit clear at the same edge, so no partial set is copied.
+       at or before the ``clk`` edge at which the register file clears, or not
+       at all. The pending set, commit and enable clear at the same edge, so
+       no partial set is copied and no superblock starts after it.
    * - A register reset during a write
      - The write is abandoned without a response.
    * - A core reset during a copy

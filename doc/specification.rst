@@ -355,7 +355,9 @@ between the clocks, which gives 50 ps for setup and 28 ps for hold, against
 Signals cross between the clocks without synchronizers and are timed as
 single-cycle paths of ``clk``. The core reads the pending configuration,
 commit and enable directly. The core holds its copy acknowledgement high for
-exactly two ``clk`` cycles, so exactly one ``reg_clk`` edge sees it. The error
+exactly two ``clk`` cycles, so exactly one ``reg_clk`` edge sees it, unless a
+core reset cuts it short. Commit then may stay 1, as the interface
+specification's table of requests that meet gives. The error
 clear pulses of the register file last one ``reg_clk`` cycle and are seen by two
 ``clk`` edges, which is harmless. Status goes back to the register file directly.
 
@@ -642,3 +644,158 @@ The ECO's own checks hold its database to no banned instance, the frozen
 outline, macro and pin places, and changes beyond the swaps to at most 5% of the
 frozen cells, and run the frozen design's clock tree, SLVT, scan shift and reset
 checks on the ECO's database at the updated RC.
+
+
+1.2 GHz grade
+-------------
+
+The grade is the same engine closed at a core clock of 833 ps (1.2 GHz). Its
+function is that of the current hand-off, the metal-change database: the frozen
+RTL with the metal change's RTL patch, which adds header bit 45. The grade's
+synthesis, equivalence check and testbench runs take that patched RTL, and the
+reference model with the metal change's patch predicts the bit. LANES stays 6.
+The outline, notch, ports and pin order are those of the 1.1 GHz design, so the
+grade takes the same place in the chip.
+
+The grade is laid out anew from its own netlist on the updated kit from the
+start: no xp33 cell anywhere, the updated layer RC in every step of the flow
+and the updated extraction rules at sign-off. Like the hand-off, it carries the
+spare clusters of the integration notes' section on spare cells (the same mix,
+every standard cell within 20 um of a complete cluster), so that it can take a
+metal-only change too. Spare flops stay off the scan chains with their clock
+and inputs tied, and every spare cell counts in the SLVT share and the area.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` is 833 ps at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at
+FF and TT. ``reg_clk`` stays half the core clock (1666 ps), divided outside
+from the same source with coincident rising edges. Scan shift stays at
+100 MHz. The uncertainties are those of the 1.1 GHz design: 30 ps for setup and
+8 ps for hold within a clock, 50 ps and 28 ps between the clocks.
+
+The port delays stay in ps, because the neighbours' output and wire delays do
+not shrink with the grade. Every figure counts from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Path class
+     - Outside the block
+     - Budget inside the block
+   * - Deblocked stream inputs to the first register, and ``dbk_ready``
+     - 320 ps
+     - 833 - 320 - 30 = 483 ps
+   * - Source stream inputs, ``rst_n``, ``scan_en`` and ``scan_in`` to the
+       first register, ``src_ready`` and ``scan_out``
+     - 450 ps
+     - 833 - 450 - 30 = 353 ps
+   * - Result stream outputs from their registers, and ``res_ready``
+     - 410 ps
+     - 833 - 410 - 30 = 393 ps
+   * - AXI4-Lite inputs and outputs, and ``reg_rst_n``
+     - 900 ps
+     - 1666 - 900 - 30 = 736 ps
+   * - Register to register on ``clk``
+     -
+     - 833 - 30 = 803 ps
+   * - Register to register in the register file
+     -
+     - 1666 - 30 = 1636 ps
+   * - Crossings between ``reg_clk`` and ``clk``, timed as single-cycle paths
+       of ``clk``
+     -
+     - 833 - 50 = 783 ps, hold 28 ps
+   * - Pixel or error memory read to its first register
+     - 240 ps read
+     - 833 - 30 - 240 = 563 ps
+   * - Register to a memory's write data, address or enable
+     - 50 ps setup
+     - 833 - 30 - 50 = 753 ps
+   * - Hold at a memory input, at FF and TT
+     - 50 ps hold
+     - 50 + 8 = 58 ps of data delay after the clock
+   * - Every port in scan shift
+     - 4000 ps
+     - 10000 - 4000 - 30 = 5970 ps
+
+In functional mode the scan ports keep the 450 ps of the other ports, since the
+path from ``scan_in`` to a chain's first scan input and from a chain's last
+flop to ``scan_out`` are timed there too.
+
+The budgets are given before OCV. With the late derate of 1.05 the delay inside
+the block must fit the budget divided by 1.05, 460 ps for the deblocked stream
+and 765 ps from register to register, and the early derate shortens the capture
+clock by 5% of its insertion delay. Within one clock the common part of the
+launch and capture trees gets that back, but ``clk`` and ``reg_clk`` enter on
+ports of their own and share no tree, so a crossing also loses 5% of both
+insertion delays, about 0.05 x (328 + 331) = 33 ps on the grade's trees at SS.
+
+The memory read carries sign-off's 10% derate on the typical-only memory view
+(218 ps, read as 240 ps). The derate applies to the memory's delays, not to its
+setup and hold checks, which stay at the view's 50 ps. The memory rows are
+estimates.
+
+Against the 1.1 GHz design every ``clk`` budget shrinks by 76 ps, so the
+deblocked stream keeps 483 of 559 ps and the source stream 353 of 429 ps. The
+register file and AXI4-Lite budgets shrink by 152 ps, a ``reg_clk`` period's
+share, from 888 to 736 ps at the ports and from 1788 to 1636 ps inside.
+
+Where each class is closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current hand-off, timed at 833 ps on its own layout and the updated
+extraction, fails setup by up to 70.2 ps at SS, on 2,706 of 21,832 ends. The
+failing ends lie in every class that holds core logic, from 10 ps (pixel
+memory read) to 70 ps (direction search), and the port classes fail by 51 to
+58 ps. Its netlist was mapped and its layout repaired for 909 ps, and repair
+stopped where paths met it. The worst path, in the direction search's stage-2
+sums, has 29 cells, all SLVT already.
+
+Synthesis at 833 ps with the updated cell list meets the period by its layout
+estimate (1.9 ps), with 52,549 logic cells against 50,430 at 909 ps and 12.3%
+SLVT. The grade's placement meets it with 17.1 ps at SS with scan flops, clock
+gates, OCV and uncertainty in. No class therefore needs a new pipeline stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Classes
+     - Closed by
+     - How
+   * - Every register-to-register class, the memory reads and writes, the
+       port classes and the crossings
+     - Synthesis and the flow
+     - Mapping at 833 ps without xp33 cells, timing-driven placement, repair
+       after placement, after the clock tree and after global routing, and an
+       ECO round on the routed database that repairs setup to 15 ps and hold
+       to 5 ps on extracted parasitics
+   * - Memory placement
+     - Floorplan, unchanged
+     - The memory read that failed by 10 ps on the hand-off's layout runs from
+       the memory pins through the set and bank select to the window
+       registers. Mapped and placed for 833 ps it keeps 91 ps of setup slack, and the memory writes 142 ps, more than
+       any class of core logic, so no memory moves.
+   * - The two fixed latencies
+     - RTL, unchanged
+     - The best-error compare and select takes one cycle and the refinement
+       turnaround at most six cycles, with the RTL's own assertion.
+
+The RTL, its latencies and the reset lengths are those of the hand-off, so
+bench_sb_cycles stays at the hand-off's figure against the 17,900-cycle goal,
+which at 1.2 GHz leaves more margin against frame time than at 1.1 GHz (a
+superblock may take 1.2e9 / (30 x 2,040) = 19,608 cycles). The run records
+Fast 01 to Fast 03 give the figures by class before and after each step.
+
+Utilization, power and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the grade's larger netlist gives a starting
+utilization of 54.43% at its floorplan, within the 1% that the floorplan check
+allows around the 54% target. The memories draw 3.28 mW per 256x128 macro and
+1.97 mW per 256x64 macro at 1.2 GHz, the 1.1 GHz figures scaled by frequency
+and rounded up. The power grid is that of the 1.1 GHz design, and the static
+drop limit stays 3% per rail. SLVT stays at most 32% of cells.

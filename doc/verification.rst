@@ -401,6 +401,38 @@ scratch copies. The scan check counts the flops that the change joins to a chain
 check holds the new flop's arrival within 10 ps of its leaf's other registers' at every corner
 and mode (``make metal-checks``).
 
+An extra bench beside the locked one (``tb/extra``) covers two cases that no run of the testbench
+aims at: a register reset while commit is 1, and a core reset at the copy. It drives the ports
+alone, takes expected scores from the reference model of the copy under test, and runs on the
+metal-change and grade copies of the RTL (``make extra-bench-metal``, ``make extra-bench-fast``,
+run in ``make metal-checks`` and ``make fast-checks``). Both resets are held at their minimum
+lengths, and every low edge checks that the domain's ready and valid outputs are low.
+
+- Register reset while commit is 1, with the core idle and with a frame-start superblock waiting
+  behind a running one. Commit, enable and the pending set read their reset values in the first
+  cycle after release, the waiting superblock does not start, the running one finishes with the
+  old set, and after enable alone the next frame start scores with the old set and bit 45 at 0.
+  A sweep of 34 steps moves the filling beat one ``clk`` cycle at a time across the edge that
+  clears the register file, and each step must show one of the two outcomes that the interface
+  allows, copied whole or not started, with both seen across the sweep.
+- Core reset at the copy, in a sweep of 24 steps over the edge that takes a frame-start superblock
+  with commit at 1, in two phases against ``reg_clk``. Enable is kept, commit may read 0 or 1 but
+  must be 1 where the filling beat was refused, STATUS, COUNT and ERROR read as the interface
+  states, a pending write is refused exactly when commit reads 1, and the next frame start scores
+  with bit 45 at 1 with or without a new commit, as commit read.
+
+The bench prints its count of checks (3,066 on both copies) and fails under 2,969, the fewest that
+a passing run can count. It failed on three bad copies of the RTL: commit kept over a register
+reset (20 checks failed), the pending set cleared one edge before commit (10), and bit 45 blind
+to the copy that a core reset forces. The release fault ``extra_bench_commit_kept`` plants the
+first. A core reset during the copy acknowledgement that leaves wait_commit clear was not caught,
+since the later reset edges set it again and no port differs. The bench uses its own models of
+the two memories, because the kit's models merge a write into the old word.
+
+The 1.2 GHz grade runs the metal change's patched RTL, model and testbench unchanged, with its own
+synthesized netlist and layout. Sign-off's bench, coverage, mutants and gate-level checks of the
+grade's configuration run on its copies, and the extra bench runs on its RTL.
+
 Two checks of the hand-off run outside sign-off's faults. ``make check-views`` reads a view set
 back, and ``make check-views-faults`` shows it failing on bad copies of one: a pin moved to the
 top edge, an obstruction in the notch, a hole in the core's cover, a port missing from the LEF and
@@ -421,7 +453,15 @@ Not covered
 - ``scan_en`` is held at 0, so the clock gates' test enable and the scan ports are not exercised here.
 - The start edge of a superblock is not visible, so a commit, enable change or register reset at that exact
   edge is not aimed at. The commit run reaches the copy edge only through repeated writes.
-- A core reset during a copy, a register reset while commit is 1, and an ERROR clear at the edge of a new
-  error of the same kind (rows of the interface's table of requests that meet) are not tested.
+- An ERROR clear at the edge of a new error of the same kind (a row of the interface's table of requests
+  that meet) is not tested. A core reset during a copy and a register reset while commit is 1 are tested
+  by the extra bench only, on the RTL at the default ``LANES``, from a known start state and at the
+  minimum reset lengths. The shadow set's reset values after a core reset during a copy cannot be seen at
+  the ports, since every superblock is dropped until a copy replaces them, and are not checked.
+- The extra bench finds the start edge of a superblock from busy and COUNT 200 cycles after the filling
+  beat. Both copies start two ``clk`` edges after it, which is inferred, not seen.
+- The metal change's testbench patch labels a superblock of the reset_reg run as "started after a register
+  reset while commit is 1", but commit had already cleared at that point. The patch is locked with the
+  testbench, so the label stays.
 - Sequence numbers exactly 2^15 apart, where each part counts as behind the other, are not sent.
 - Throughput is measured for the worst case only, and power activity comes from the workload run alone.

@@ -120,7 +120,7 @@ fast-class-timing: fast/class_timing.tcl | flow-tool
 FAST_RESULTS = $(FAST_BUILD)/flow/results/asap7/cdef_search/spare
 FAST_VIEWS = $(FAST_BUILD)/flow/views_spare
 
-.PHONY: fast-views fast-check-views fast-power-corners
+.PHONY: fast-views fast-check-views fast-power-corners fast-picture
 
 fast-views: $(FAST_SOURCES)/patched $(FAST_PLATFORM)/setRC.tcl
 	+$(FAST_MAKE) spare-views
@@ -144,3 +144,8 @@ fault-fast-banned:
 	$(FAULT_GUARD)
 	cp $(FLOW_RESULTS)/6_final.def $(FAST_RESULTS)/6_final.def
 	cp $(FLOW_RESULTS)/6_final.v $(FAST_RESULTS)/6_final.v
+
+# the grade's final layout, for the run records
+fast-picture: $(FAST_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$(CURDIR)/runs/fast-layout.png \
+	openroad -no_init -exit $(CURDIR)/flow/routed_picture.tcl

@@ -1,0 +1,121 @@
+CDEF Strength Search Engine Flow Reference
+==========================================
+
+The make targets below build and check each database of the block. Every layout and ECO stage
+keeps the checksums of its inputs and settings, and is redone only when their content changes.
+``build/`` is best made a link to a folder outside the checkout.
+
+Databases
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Database
+     - Build folder and results
+     - Made from
+   * - Frozen design
+     - ``build/flow/results/asap7/cdef_search/base``
+     - The frozen RTL at 909 ps on the kit as installed
+   * - Kit-update ECO
+     - ``.../eco``
+     - The frozen database, by cell swaps and repair on the updated kit
+   * - Leakage recovery
+     - ``.../lp``
+     - The ECO's database, by threshold swaps
+   * - Spare cells
+     - ``.../spare``
+     - The recovered database, with 81 spare clusters
+   * - Metal change
+     - ``.../metal``
+     - The spare-cell database, by five spare cells and 16 rerouted nets
+   * - 1.2 GHz grade
+     - ``build/fast/flow/results/asap7/cdef_search/base``, and ``.../spare`` for its final
+       database with spare clusters
+     - The frozen RTL with the metal change's patches, at 833 ps on the updated kit
+
+Frozen design
+-------------
+
+``synth`` synthesizes the RTL into ``build/synth``, and ``equiv`` proves the netlist equal to
+it. The layout stages are ``floorplan``, ``place``, ``cts``, ``route``, ``final``,
+``final-def`` and ``gds``. ``timing-STAGE`` times a stage in both modes at SS, FF and TT
+(``STAGE`` is ``cts``, ``grt``, ``route`` or ``final``), ``placed-timing`` times the placement at
+SS, and ``eco-fix`` runs an ECO round on the routed database by hand. ``check-floorplan`` holds
+the placement and the flow's settings to the floorplan and scan targets, ``equiv-placed`` proves
+the placed scan netlist equal to the RTL, and ``early`` runs sign-off's early check on the placed
+DEF. ``own-checks`` runs the floorplan check, the scan shift simulation (``scan-shift``), the
+four-state reset check (``reset-x``), the clock tree figures and clock-pin slew
+(``clock-check``) and the SLVT share (``vt-share``). ``bumps`` writes the committed feed points,
+``drop-map`` the drop maps of the last whole run and ``views`` the hand-off views in
+``build/flow/views``.
+
+Kit-update ECO
+--------------
+
+``eco-kit`` writes the updated cell list, layer RC and extraction rules into ``build/eco/kit``,
+and ``check-kit`` compares them with the kit's files. ``eco`` makes the swaps, the repair, the
+final DEF and GDS. ``eco-timing-frozen``, ``eco-timing-before`` and ``eco-timing-after`` time the
+databases by path class, ``eco-checks`` runs the ECO's own checks and ``eco-views`` writes its
+views.
+
+Leakage recovery
+----------------
+
+``check-footprints`` holds the threshold swaps to like footprints, ``lp`` makes the swaps, the
+final DEF and GDS, ``lp-timing`` times the result, ``check-lp`` and ``lp-checks`` run the own
+checks, ``lp-targets`` holds the leakage target, ``lp-picture`` draws the threshold map and
+``lp-views`` writes the views.
+
+Spare cells
+-----------
+
+``spare`` places the clusters, routes their ties, splices the routes and fills again, then
+writes the final DEF and GDS. ``spare-timing``, ``check-spare``, ``spare-checks``,
+``spare-places`` (the cluster centres in ``doc/spare_clusters.tsv``), ``spare-picture`` and
+``spare-views`` follow the same pattern.
+
+Metal change
+------------
+
+``metal-sources`` applies the patches in ``eco/metal`` to copies in ``build/metal/src``,
+``metal-synth`` and ``metal-equiv`` synthesize and prove the patched RTL, and ``metal-added``
+lists the registers against the frozen netlist. ``metal`` connects the spare cells, routes the
+touched nets, splices them and checks the result. ``metal-timing``, ``metal-paths`` (the new
+paths), ``metal-layers`` (the masks re-cut), ``check-metal``, ``metal-checks``,
+``metal-picture`` and ``metal-views`` follow.
+
+1.2 GHz grade
+-------------
+
+``fast-sources`` applies the metal change's patches, and any of the grade's own, to copies in
+``build/fast/src``. Any target of the frozen design runs on the grade with the prefix ``fast-``,
+in the grade's build folder and with its settings: the constraints in ``constraints/fast``, the
+settings file ``fast/config.mk``, the updated kit's layer RC and extraction rules through a copy
+of the platform folder (``build/fast/platform``), every xp33 cell banned, and an ECO round on
+the routed database that repairs setup to 15 ps and hold to 5 ps. For example ``fast-synth``,
+``fast-place``, ``fast-placed-timing``, ``fast-timing-route`` and ``fast-equiv``.
+``fast-spare`` builds the grade to its final database with spare clusters and its GDS.
+
+``fast-checks`` runs the grade's own checks, ``fast-start-timing`` times the metal-change
+database at 833 ps by path class and ``fast-class-timing`` the grade's final database,
+``fast-power-corners`` measures its power at SS, TT and FF, and ``fast-views`` and
+``fast-check-views`` write and read back its views.
+
+Checks and bad inputs
+---------------------
+
+``check-views`` reads a set of views back (``VIEWS_DIR``). ``check-views-faults``,
+``check-kit-faults``, ``eco-check-faults``, ``power-corners-faults``, ``check-footprints-faults``,
+``check-spare-faults`` and ``check-metal-faults`` show the checks failing on bad inputs, and the
+``fault-*`` targets make the bad inputs that the sign-off configurations plant, in a copy only.
+``extra-bench-metal`` and ``extra-bench-fast`` run the extra bench on the metal-change and grade
+copies of the RTL.
+
+Threads
+-------
+
+The layout runs on 6 threads (``FLOW_THREADS``), the ECO and the spare cells on 8
+(``ECO_THREADS``, ``SPARE_THREADS``), the recovery on 4 (``LP_THREADS``) and the metal change on
+8 (``METAL_THREADS``), and the grade's layout on 8 (``FAST_THREADS``), as the recorded runs did.
