@@ -189,7 +189,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/rout
 
 # An ECO round on the routed database repairs the setup and hold ends that the router's
 # wires leave short of their margins, and its result is the routed stage's database.
-FLOW_INPUTS_eco = flow/eco.tcl $(FLOW_SDC) $(FLOW_MORE_INPUTS)
+FLOW_INPUTS_eco = flow/eco.tcl $(patsubst $(CURDIR)/%,%,$(FLOW_SDC)) $(FLOW_MORE_INPUTS)
 FLOW_LINES_eco = echo 'ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) BANNED=$(FLOW_BANNED)'
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/eco.inputs | flow-tool

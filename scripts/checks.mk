@@ -74,7 +74,7 @@ scan-shift: $(SCAN_NETLIST) $(CHECKS)/chains.f $(CHECK_CELLS) $(CHECK_MEMORIES) 
 
 # four-state reset
 RESET_X_RTL ?= $(or $(RTL_FILES),rtl/cdef_pkg.sv $(filter-out rtl/cdef_pkg.sv,$(wildcard rtl/*.sv)))
-RESET_X_NETLIST ?= $(or $(wildcard build/synth/cdef_search.v),$(CHECKS)/layout.v)
+RESET_X_NETLIST ?= $(or $(wildcard $(SYNTH_OUT)/$(TOP).v),$(CHECKS)/layout.v)
 RESET_X_ORDERS = together core_first register_first
 RESET_X_SEEDS = 1 2 3 4
 RESET_X_ARGS ?=
