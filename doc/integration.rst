@@ -12,7 +12,9 @@ the leakage recovery on the ECO (run record LP 01) and the spare cells on the re
 45 of the result stream to the spare-cell database by metal alone, from a patch of that RTL
 (Metal change section). It is the current hand-off. It has the kit update's cell list and
 extraction rules, the recovered database's leakage and timing, and 79 whole clusters of spare
-cells for later metal-only changes, with views written by ``make metal-views``.
+cells for later metal-only changes, with views written by ``make metal-views``. The 1.2 GHz
+grade (run record Fast 03) is the same engine laid out anew at 833 ps on the updated kit, with
+the same outline and pins (1.2 GHz grade section).
 The ports and registers are specified in the CDEF Strength Search Engine Interface, and the
 design in the CDEF Strength Search Engine Specification.
 
@@ -627,6 +629,70 @@ in the clock latency of the registers on ``clknet_leaf_45_clk``, whose wires wer
 with the new branch. The ports, their timing arcs and the constraints are the same.
 
 
+1.2 GHz grade
+-------------
+
+The grade is the same engine, header bit 45 included, closed at a core clock of 833 ps on the
+updated kit (CDEF Strength Search Engine Specification, section 1.2 GHz grade; run record
+Fast 03). Its RTL is the metal change's patched copy, made again by ``make fast-sources`` in
+``build/fast/src``. It is a layout of its own, synthesized, placed and routed anew, so its cells,
+nets and scan chains are not those of the other databases. The die, notch, ports, pins and pin
+order are the frozen design's, and the SoC places it as it places the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Current hand-off
+     - 1.2 GHz grade
+   * - ``clk`` period, func mode
+     - 909 ps
+     - 833 ps
+   * - ``reg_clk`` period, func mode
+     - 1818 ps
+     - 1666 ps
+   * - Mean insertion delay of ``clk`` at SS, TT, FF
+     - 353.3, 262.1, 210.1 ps
+     - 328.3, 244.6, 197.0 ps
+   * - Mean insertion delay of ``reg_clk`` at SS, TT, FF
+     - 347.1, 258.9, 208.6 ps
+     - 331.0, 246.9, 198.9 ps
+   * - Func constraints
+     - ``constraints/func.sdc``
+     - ``constraints/fast/func.sdc``
+   * - Power at SS, TT, FF, workload (``make power-corners``)
+     - 93.9, 99.1, 107.3 mW
+     - 103.1, 108.5, 117.7 mW
+   * - Stated memory power
+     - 3.0 and 1.8 mW per macro
+     - 3.28 and 1.97 mW per macro
+   * - Static drop, worst rail (sign-off)
+     - 1.89%
+     - 2.08%
+   * - Spare clusters
+     - 79 whole of 81
+     - 82 whole
+   * - Views
+     - ``make metal-views``, ``build/flow/views_metal``
+     - ``make fast-views``, ``build/fast/flow/views_spare``
+
+The grade's func constraints differ from the 1.1 GHz design's only in the two periods. The port
+delays stay in ps, so the budgets inside the block shrink by 76 ps on ``clk`` and 152 ps on
+``reg_clk``. The shift constraints are shared. Both clocks must still come from one source with
+coincident rising edges within 20 ps at the ports.
+
+The views are written from the grade's final database in the same way as the hand-off's, at the
+updated layer RC and extraction rules, and their SDC views carry the grade's periods. The scan
+chains are the grade's own: chains 0 to 6 hold core flops and do not invert, and chain 7 holds
+the register-clock flops behind a lockup latch and inverts. The 82 spare flops stay outside
+them. No test program has been generated for the grade's netlist.
+
+The grade's spare clusters have the hand-off's mix and lattice, so a metal-only change on it
+follows the Spare cells and Metal change sections, with the grade's own cluster places
+(``build/fast/flow/results/asap7/cdef_search/spare/clusters.tsv``).
+
+
 Software sequence
 -----------------
 
@@ -670,7 +736,7 @@ before any new commit, since a commit would otherwise copy the reset values.
 Views
 -----
 
-Five sets of hand-off views are written from the layout, one for each database. The frozen
+Six sets of hand-off views are written from the layout, one for each database. The frozen
 design's views, made before the kit update, are written by ``make views`` into
 ``build/flow/views`` from the signed-off database, with the kit's layer RC and extraction rules as
 installed. The ECO's views, made after the kit update, are written by ``make eco-views`` into
@@ -683,7 +749,8 @@ are written by ``make lp-views`` into ``build/flow/views_lp``, the spare-cell da
 ``make metal-views`` into ``build/flow/views_metal`` in the same way, and the last are the
 current hand-off. The first three sets passed ``make check-views`` (run records Release 1.0.1 and
 LP 01), and the spare-cell and metal-change sets passed it too (run records Spare 01 and
-Metal 01).
+Metal 01). The grade's are written by ``make fast-views`` into ``build/fast/flow/views_spare``
+and read back by ``make fast-check-views``.
 
 .. list-table::
    :header-rows: 1

@@ -27,6 +27,19 @@ cdef_search_eco,setup_slack_ns,0.017645
 cdef_search_eco,synth_cells,50667
 cdef_search_eco,timed_endpoints,43660
 cdef_search_eco,wire_length_um,480590
+cdef_search_fast,bench_sb_cycles,11310
+cdef_search_fast,cell_area_um2,8283.03
+cdef_search_fast,core_area_um2,51735.3
+cdef_search_fast,die_area_um2,53775.8
+cdef_search_fast,excepted_endpoints,0
+cdef_search_fast,exceptions,2
+cdef_search_fast,hold_slack_ns,0.008223
+cdef_search_fast,period_ns,0.833
+cdef_search_fast,power_mw,108.015
+cdef_search_fast,setup_slack_ns,0.017793
+cdef_search_fast,synth_cells,52641
+cdef_search_fast,timed_endpoints,43664
+cdef_search_fast,wire_length_um,474400
 cdef_search_lp,bench_sb_cycles,11310
 cdef_search_lp,cell_area_um2,8510.01
 cdef_search_lp,cells_placed_changed,0
