@@ -54,7 +54,9 @@ PLACE_HOOKS = $(addprefix flow/,common.tcl outline.tcl footprint.tcl pins.tcl ma
 CTS_HOOKS = flow/cts.tcl flow/post_cts.tcl
 ROUTE_HOOKS = flow/post_global_route.tcl flow/pre_detail_route.tcl
 FINAL_HOOKS = flow/layer_rc.tcl
-FLOW_INPUTS_place = $(PLACE_HOOKS) $(patsubst $(CURDIR)/%,%,$(FLOW_NETLIST) $(FLOW_SDC)) $(FLOW_MORE_INPUTS)
+# inputs are named by their path in the checkout, so that a copy of the build keeps its stages
+FLOW_SDC_INPUT = $(patsubst $(CURDIR)/%,%,$(FLOW_SDC))
+FLOW_INPUTS_place = $(PLACE_HOOKS) $(patsubst $(CURDIR)/%,%,$(FLOW_NETLIST)) $(FLOW_SDC_INPUT) $(FLOW_MORE_INPUTS)
 FLOW_INPUTS_cts = $(CTS_HOOKS) $(FLOW_MORE_INPUTS)
 FLOW_INPUTS_route = $(ROUTE_HOOKS) $(FLOW_MORE_INPUTS)
 FLOW_INPUTS_final = $(FINAL_HOOKS) $(FLOW_MORE_INPUTS)
@@ -189,7 +191,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/rout
 
 # An ECO round on the routed database repairs the setup and hold ends that the router's
 # wires leave short of their margins, and its result is the routed stage's database.
-FLOW_INPUTS_eco = flow/eco.tcl $(patsubst $(CURDIR)/%,%,$(FLOW_SDC)) $(FLOW_MORE_INPUTS)
+FLOW_INPUTS_eco = flow/eco.tcl $(FLOW_SDC_INPUT) $(FLOW_MORE_INPUTS)
 FLOW_LINES_eco = echo 'ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) BANNED=$(FLOW_BANNED)'
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/eco.inputs | flow-tool
