@@ -76,6 +76,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include scripts/views.mk
 -include scripts/faults.mk
 -include fast/fast.mk
+-include compact/compact.mk
 -include tb/extra/extra.mk
 
 # the layout flow names the synthesized netlist by its full path
@@ -109,9 +110,10 @@ early: $(PLACED).def
 
 # The landing checks: bench, coverage and mutants, and beside them the flow through placement
 # with its floorplan check, equivalence of the placed netlist and the early sign-off of its
-# constraints, for the 1.1 GHz design and for the 1.2 GHz grade. Each step runs whatever the
-# others gave, and the last line counts them.
-CI_FLOW_STEPS = place check-floorplan equiv-placed early fast-place fast-check-floorplan fast-equiv-placed fast-early
+# constraints, for the 1.1 GHz design, the 1.2 GHz grade and the compact derivative. Each step
+# runs whatever the others gave, and the last line counts them.
+CI_FLOW_STEPS = place check-floorplan equiv-placed early fast-place fast-check-floorplan fast-equiv-placed fast-early \
+	compact-place compact-check-floorplan compact-equiv-placed compact-early
 
 ci:
 	@mkdir -p $(BUILD)
@@ -132,13 +134,13 @@ ci:
 	test $$failed -eq 0
 
 # Every level from a clean checkout to GDS: the frozen design, its kit-update ECO, the leakage
-# recovery on that, the spare cells on the recovered database, the metal change on those and
-# the 1.2 GHz grade, each with its own checks and its whole sign-off run; then the power of all
-# six at every corner with the activity of those runs, the recovery's leakage target, and the
-# hand-off views of each, read back. The steps go on when one fails, and the target fails if
-# any step did.
+# recovery on that, the spare cells on the recovered database, the metal change on those, the
+# 1.2 GHz grade and the compact derivative, each with its own checks and its whole sign-off
+# run; then the power of all seven at every corner with the activity of those runs, the
+# recovery's leakage target, and the hand-off views of each, read back. The steps go on when
+# one fails, and the target fails if any step did.
 signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks metal metal-synth metal-checks \
-		fast-spare fast-checks
+		fast-spare fast-checks compact-spare compact-checks
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
@@ -146,13 +148,14 @@ signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_spare || status=1; \
 	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_metal || status=1; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_fast || status=1; \
-	$(MAKE) --no-print-directory power-corners fast-power-corners || status=1; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_compact || status=1; \
+	$(MAKE) --no-print-directory power-corners fast-power-corners compact-power-corners || status=1; \
 	$(MAKE) --no-print-directory lp-targets || status=1; \
-	$(MAKE) --no-print-directory views eco-views lp-views spare-views metal-views fast-views || status=1; \
+	$(MAKE) --no-print-directory views eco-views lp-views spare-views metal-views fast-views compact-views || status=1; \
 	for views in $(FLOW_VIEWS) $(FLOW_VIEWS)_eco $(FLOW_VIEWS)_lp $(FLOW_VIEWS)_spare $(FLOW_VIEWS)_metal; do \
 	  $(MAKE) --no-print-directory check-views VIEWS_DIR=$$views || status=1; \
 	done; \
-	$(MAKE) --no-print-directory fast-check-views || status=1; \
+	$(MAKE) --no-print-directory fast-check-views compact-check-views || status=1; \
 	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V

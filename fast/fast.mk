@@ -86,24 +86,25 @@ FAST_REPORTS = $(FAST_BUILD)/reports
 FAST_CLASS_RUNS = func:SS:max:constraints/fast/func.sdc func:TT:max:constraints/fast/func.sdc \
 	func:FF:min:constraints/fast/func.sdc shift:FF:min:constraints/shift.sdc shift:SS:max:constraints/shift.sdc
 
-define fast_class_timing
-	@mkdir -p $(FAST_REPORTS)
+# design, label, runs and reports folder
+define class_timing
+	@mkdir -p $(4)
 	@status=0; \
-	for run in $(FAST_CLASS_RUNS); do \
+	for run in $(3); do \
 	  mode=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); \
 	  delay=$$(echo $$run | cut -d: -f3); sdc=$$(echo $$run | cut -d: -f4); \
 	  case $$corner in SS) libs="$(CORNER_LIBS_slow)";; FF) libs="$(CORNER_LIBS_fast)";; *) libs="$(CORNER_LIBS_typical)";; esac; \
 	  CLASS_LIBS="$$libs" CLASS_DESIGN=$(1) CLASS_RC=$(ECO_KIT)/setRC.tcl CLASS_RCX=$(ECO_KIT)/rcx_patterns.rules \
-	  CLASS_MODE=$$mode CLASS_CORNER=$$corner CLASS_LABEL=$(2) CLASS_REPORTS=$(FAST_REPORTS) \
+	  CLASS_MODE=$$mode CLASS_CORNER=$$corner CLASS_LABEL=$(2) CLASS_REPORTS=$(4) \
 	  CLASS_PARASITICS=extraction CLASS_TREE_BUILT=1 CLASS_SDC=$$sdc CLASS_DELAYS=$$delay \
-	  $(PNR) -no_init -threads 1 -exit fast/class_timing.tcl > $(FAST_REPORTS)/$(2)_$${mode}_$$corner.log 2>&1 & \
+	  $(PNR) -no_init -threads 1 -exit fast/class_timing.tcl > $(4)/$(2)_$${mode}_$$corner.log 2>&1 & \
 	done; \
 	wait; \
-	for run in $(FAST_CLASS_RUNS); do \
+	for run in $(3); do \
 	  mode=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); \
-	  grep -q ' all: ' $(FAST_REPORTS)/$(2)_$${mode}_$$corner.txt 2>/dev/null \
-	    || { echo "$(2) $$mode $$corner: stopped"; tail -3 $(FAST_REPORTS)/$(2)_$${mode}_$$corner.log; status=1; }; \
-	  grep -v '^  ' $(FAST_REPORTS)/$(2)_$${mode}_$$corner.txt 2>/dev/null; \
+	  grep -q ' all: ' $(4)/$(2)_$${mode}_$$corner.txt 2>/dev/null \
+	    || { echo "$(2) $$mode $$corner: stopped"; tail -3 $(4)/$(2)_$${mode}_$$corner.log; status=1; }; \
+	  grep -v '^  ' $(4)/$(2)_$${mode}_$$corner.txt 2>/dev/null; \
 	done; \
 	exit $$status
 endef
@@ -111,10 +112,10 @@ endef
 .PHONY: fast-start-timing fast-class-timing
 
 fast-start-timing: $(METAL_RESULTS)/6_final.def fast/class_timing.tcl | flow-tool
-	$(call fast_class_timing,$(METAL_RESULTS)/6_final.odb,start)
+	$(call class_timing,$(METAL_RESULTS)/6_final.odb,start,$(FAST_CLASS_RUNS),$(FAST_REPORTS))
 
 fast-class-timing: fast/class_timing.tcl | flow-tool
-	$(call fast_class_timing,$(FAST_BUILD)/flow/results/asap7/cdef_search/spare/6_final.odb,final)
+	$(call class_timing,$(FAST_BUILD)/flow/results/asap7/cdef_search/spare/6_final.odb,final,$(FAST_CLASS_RUNS),$(FAST_REPORTS))
 
 # hand-off views of the grade's final database, and their reading back
 FAST_RESULTS = $(FAST_BUILD)/flow/results/asap7/cdef_search/spare

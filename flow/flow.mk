@@ -37,7 +37,7 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
-.PHONY: floorplan place placed-timing drop-estimate layout-picture check-floorplan clean-flow flow-tool
+.PHONY: floorplan place placed-timing drop-estimate layout-picture congestion-picture check-floorplan clean-flow flow-tool
 
 flow-tool:
 	@test -n "$(PNR)" || { echo "PNR is not set: the router's command comes from tools/tools.mk"; exit 1; }
@@ -96,7 +96,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	FLOW_DESIGN=$< FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG="$(addprefix $(CURDIR)/,$(FLOW_CONFIG_FILES))" \
-	$(FLOW_RUN) $(CURDIR)/scripts/check_floorplan.tcl
+	FLOW_LIMITS=$(CURDIR)/$(FLOW_LIMITS_FILE) $(FLOW_RUN) $(CURDIR)/scripts/check_floorplan.tcl
 
 FLOW_TIMING_ENV = FLOW_DESIGN=$(FLOW_RESULTS)/3_place.odb FLOW_RESULTS=$(FLOW_RESULTS) \
 	FLOW_REPORTS=$(FLOW_BUILD)/reports/asap7/cdef_search/base FLOW_LIBS="$(FLOW_SLOW_LIBS)" \
@@ -122,8 +122,17 @@ drop-estimate: $(FLOW_RESULTS)/3_place.odb
 	@grep "^drop " $(FLOW_RESULTS)/drop_estimate.log
 
 layout-picture: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(FLOW_PICTURES)
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_PICTURES=$(FLOW_PICTURES) \
 	FLOW_PICTURE_NAME=placement openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+
+# congestion of a global route on the clock tree stage's database, as a map with the macros
+congestion-picture: $(FLOW_RESULTS)/4_cts.odb flow/congestion_picture.tcl scripts/congestion_map.py | flow-tool
+	mkdir -p $(FLOW_PICTURES)
+	$(FLOW_TIMING_ENV) FLOW_DESIGN=$< FLOW_CONGESTION=$(FLOW_RESULTS)/congestion.csv \
+	$(FLOW_RUN) $(CURDIR)/flow/congestion_picture.tcl > $(FLOW_RESULTS)/congestion_picture.log 2>&1 \
+	|| { tail -20 $(FLOW_RESULTS)/congestion_picture.log; exit 1; }
+	python3 scripts/congestion_map.py $(FLOW_RESULTS)/congestion.csv $(FLOW_PICTURES)/congestion.png
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

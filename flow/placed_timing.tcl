@@ -65,10 +65,13 @@ if { $mode eq "func" } {
     }
   }
   set record [open $::env(FLOW_RESULTS)/outline.txt]
-  set l_core [lindex [regexp -inline -line {^l_core_um2 (\S+)} [read $record]] 1]
+  set core_area [lindex [regexp -inline -line {^(?:l_)?core_um2 (\S+)} [read $record]] 1]
   close $record
-  puts [format "placed cells %.1f um2, macros %.1f um2, utilization of the L-shaped core %.2f%%, SLVT %.1f%% of %d cells" \
-    $cells $macros [expr { 100.0 * ($cells + $macros) / $l_core }] [expr { 100.0 * $slvt / $count }] $count]
+  if { $core_area eq "" } {
+    error "$::env(FLOW_RESULTS)/outline.txt gives no core area"
+  }
+  puts [format "placed cells %.1f um2, macros %.1f um2, utilization of the core %.2f%%, SLVT %.1f%% of %d cells" \
+    $cells $macros [expr { 100.0 * ($cells + $macros) / $core_area }] [expr { 100.0 * $slvt / $count }] $count]
 
   # overflow of a trial global route, from its grid of gcells
   source $::env(FLOW_FASTROUTE)

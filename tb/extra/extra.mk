@@ -1,4 +1,4 @@
-# included after eco/metal.mk and fast/fast.mk, whose variables it reads
+# included after eco/metal.mk, fast/fast.mk and compact/compact.mk, whose variables it reads
 EXTRA_BENCH_OUT = $(BUILD)/extra_bench
 EXTRA_BENCH_FILES = tb/extra/memories.sv tb/extra/cdef_extra_tb.sv
 
@@ -33,7 +33,7 @@ define extra_bench
 		}' $(EXTRA_BENCH_OUT)/$(1)/bench.log
 endef
 
-.PHONY: extra-bench-metal extra-bench-fast
+.PHONY: extra-bench-metal extra-bench-fast extra-bench-compact
 
 extra-bench-metal: $(METAL_SOURCES)/patched $(METAL_DESIGN_JSON) tb/extra/bench_files.py $(EXTRA_BENCH_FILES)
 	$(call extra_bench,metal,$(METAL_DESIGN_JSON))
@@ -41,10 +41,18 @@ extra-bench-metal: $(METAL_SOURCES)/patched $(METAL_DESIGN_JSON) tb/extra/bench_
 extra-bench-fast: $(FAST_SOURCES)/patched fast/design.json tb/extra/bench_files.py $(EXTRA_BENCH_FILES)
 	$(call extra_bench,fast,fast/design.json)
 
+extra-bench-compact: $(COMPACT_SOURCES)/patched compact/design.json tb/extra/bench_files.py $(EXTRA_BENCH_FILES)
+	$(call extra_bench,compact,compact/design.json)
+
 # a bad design for the extra bench, made in a copy only: the register reset keeps commit
-.PHONY: fault-extra-commit-kept
+.PHONY: fault-extra-commit-kept fault-extra-commit-kept-compact
 
 fault-extra-commit-kept: $(FAST_SOURCES)/patched
 	$(FAULT_GUARD)
 	sed -i "0,/cfg_commit <= 1'b0;/s//cfg_commit <= cfg_commit;/" $(FAST_SOURCES)/rtl/axil_regfile.sv
 	grep -q "cfg_commit <= cfg_commit;" $(FAST_SOURCES)/rtl/axil_regfile.sv
+
+fault-extra-commit-kept-compact: $(COMPACT_SOURCES)/patched
+	$(FAULT_GUARD)
+	sed -i "0,/cfg_commit <= 1'b0;/s//cfg_commit <= cfg_commit;/" $(COMPACT_SOURCES)/rtl/axil_regfile.sv
+	grep -q "cfg_commit <= cfg_commit;" $(COMPACT_SOURCES)/rtl/axil_regfile.sv
