@@ -26,6 +26,15 @@ proc setting { name } {
   return [dict get $::settings $name]
 }
 
+# A missing OUTLINE_SHAPE is the notched outline of the 1.1 GHz design.
+set shape [expr { [dict exists $settings OUTLINE_SHAPE] ? [dict get $settings OUTLINE_SHAPE] : "notched" }]
+if { $shape ni {notched rectangle} } {
+  fail "outline shape '$shape' is neither notched nor rectangle"
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+set notched [expr { $shape eq "notched" }]
+
 set design $::env(FLOW_DESIGN)
 if { [file extension $design] eq ".odb" } {
   read_db $design
@@ -46,20 +55,25 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
-set notch_x [expr { $die_width * (1.0 - [setting NOTCH_WIDTH_SHARE]) }]
-set notch_y [expr { $die_height * (1.0 - [setting NOTCH_HEIGHT_SHARE]) }]
-set margin [setting OUTLINE_MARGIN]
-set tolerance 0.3
-proc in_notch { x0 y0 x1 y1 } {
-  return [expr { [um $x1] > $::notch_x + $::tolerance && [um $y1] > $::notch_y + $::tolerance
-    && [um $x0] < $::die_width && [um $y0] < $::die_height }]
+if { $notched } {
+  set notch_x [expr { $die_width * (1.0 - [setting NOTCH_WIDTH_SHARE]) }]
+  set notch_y [expr { $die_height * (1.0 - [setting NOTCH_HEIGHT_SHARE]) }]
+  set margin [setting OUTLINE_MARGIN]
+  set tolerance 0.3
+  proc in_notch { x0 y0 x1 y1 } {
+    return [expr { [um $x1] > $::notch_x + $::tolerance && [um $y1] > $::notch_y + $::tolerance
+      && [um $x0] < $::die_width && [um $y0] < $::die_height }]
+  }
 }
+# The width may miss the ratio by the rounding to whole sites only.
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set ratio [expr { $die_width / $die_height }]
-if { abs($ratio - [setting OUTLINE_ASPECT]) > 0.01 } {
-  fail [format "outline %.2f x %.2f um is %.3f:1, not %s:1" $die_width $die_height $ratio [setting OUTLINE_ASPECT]]
+if { abs($die_width - [setting OUTLINE_ASPECT] * $die_height) > $site_width } {
+  fail [format "outline %.3f x %.3f um is %.4f:1, not %s:1 within one site of %.3f um" \
+    $die_width $die_height $ratio [setting OUTLINE_ASPECT] $site_width]
 }
 
-# starting utilization on the L-shaped core
+# starting utilization on the core
 set record [open $::env(FLOW_RESULTS)/outline.txt]
 set outline [dict create]
 foreach line [split [read $record] "\n"] {
@@ -77,18 +91,55 @@ foreach inst [$block getInsts] {
 }
 set core_width [um [expr { [$core xMax] - [$core xMin] }]]
 set core_height [um [expr { [$core yMax] - [$core yMin] }]]
-set l_core [expr { $core_width * $core_height - ($die_width - $notch_x) * ($die_height - $notch_y) }]
-set utilization [expr { 100.0 * ([dict get $outline cell_area_um2] + $macro_area) / $l_core }]
+set core_area [expr { $core_width * $core_height }]
+if { $notched } {
+  set core_area [expr { $core_area - ($die_width - $notch_x) * ($die_height - $notch_y) }]
+}
+set utilization [expr { 100.0 * ([dict get $outline cell_area_um2] + $macro_area) / $core_area }]
 set target [expr { 100.0 * [setting START_UTILIZATION] }]
 if { abs([lindex [dict get $outline die_um] 0] - $die_width) > 0.01 } {
   fail "the outline record does not belong to this die"
 } elseif { abs($utilization - $target) > 1.0 } {
   fail [format "starting utilization %.2f%% is off %.0f%% by more than 1" $utilization $target]
 } else {
-  pass [format "starting utilization %.2f%% of %.0f um2" $utilization $l_core]
+  pass [format "starting utilization %.2f%% of %.0f um2" $utilization $core_area]
 }
 
-# memory columns: two high, set a one row above set b, pins facing alternately, left arm only
+# die ceiling from the limits
+if { ![info exists ::env(FLOW_LIMITS)] || ![file readable $::env(FLOW_LIMITS)] } {
+  fail "no readable limits file in FLOW_LIMITS, so the die ceiling is not checked"
+} else {
+  set goals {}
+  set in_goal 0
+  set limits [open $::env(FLOW_LIMITS)]
+  foreach line [split [read $limits] "\n"] {
+    if { [regexp {^\s*\[} $line] } {
+      set in_goal [regexp {^\s*\[\[goal\]\]\s*(#.*)?$} $line]
+      if { $in_goal } {
+        lappend goals [dict create]
+      }
+    } elseif { $in_goal && [regexp {^\s*(\w+)\s*=\s*("[^"]*"|[^#\s]+)\s*(#.*)?$} $line -> key value] } {
+      lset goals end [dict replace [lindex $goals end] $key [string trim $value \"]]
+    }
+  }
+  close $limits
+  set ceiling ""
+  foreach goal $goals {
+    if { [dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2" && [dict exists $goal max] } {
+      set ceiling [dict get $goal max]
+    }
+  }
+  set die_area [expr { $die_width * $die_height }]
+  if { ![string is double -strict $ceiling] } {
+    fail "$::env(FLOW_LIMITS) has no die_area_um2 goal with a numeric max"
+  } elseif { $die_area > $ceiling } {
+    fail [format "die of %.2f x %.2f um is %.0f um2, over the %s um2 ceiling" $die_width $die_height $die_area $ceiling]
+  } else {
+    pass [format "die of %.0f um2 within the %s um2 ceiling" $die_area $ceiling]
+  }
+}
+
+# memory columns: two high, set a one row above set b, pins facing alternately
 set before $failures
 set set_gap [expr { round([setting MEMORY_SET_GAP] * $dbu) }]
 set column_need [expr { [setting MEMORY_COLUMN_HEIGHT] + [setting MEMORY_SET_GAP] + 2.0 * [setting MACRO_ROWS_HALO_Y] }]
@@ -96,6 +147,7 @@ if { $core_height < $column_need } {
   fail [format "core height %.2f um is below the memory column's %.2f um" $core_height $column_need]
 }
 set columns [dict create]
+set error_memories {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -107,18 +159,22 @@ foreach inst [$block getInsts] {
   }
   if { $master eq "fakeram_256x128" } {
     dict lappend columns [$box xMin] $inst
-    if { [um [$box xMax]] > $notch_x - $margin } {
+    if { $notched && [um [$box xMax]] > $notch_x - $margin } {
       fail "pixel memory [$inst getName] lies outside the left arm"
     }
-  } elseif { [um [$box yMax]] > $notch_y - $margin || [um [$box xMin]] < $notch_x - $margin } {
+  } elseif { $notched && ([um [$box yMax]] > $notch_y - $margin || [um [$box xMin]] < $notch_x - $margin) } {
     fail "error memory [$inst getName] lies outside the bottom arm"
+  } elseif { !$notched && $master eq "fakeram_256x64" } {
+    lappend error_memories $inst
   }
 }
 set facing {MY R0 MY R0 MY}
 set index 0
+set column_edges {}
 foreach x [lsort -integer [dict keys $columns]] {
   set pair [lsort -command { apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] }} } } [dict get $columns $x]]
   lassign $pair lower upper
+  lappend column_edges [list $x [[$lower getBBox] xMax]]
   if { [llength $pair] != 2 || [[$upper getBBox] yMin] - [[$lower getBBox] yMax] != $set_gap
        || [regsub {_[ab]([0-9])[./].*} [$lower getName] {\1}] ne [regsub {_[ab]([0-9])[./].*} [$upper getName] {\1}] } {
     fail "column at x [um $x] is not one bank in two memories one row apart: [lmap inst $pair { $inst getName }]"
@@ -130,47 +186,219 @@ foreach x [lsort -integer [dict keys $columns]] {
 if { $index != 5 } {
   fail "$index pixel memory columns, not 5"
 }
+
+# columns from the core's left edge
+if { !$notched } {
+  set place_tolerance 0.05
+  set channel [setting MEMORY_CHANNEL]
+  set expected [um [$core xMin]]
+  set index 0
+  foreach edges $column_edges {
+    lassign $edges left right
+    set place [expr { $index == 0 ? "the core's left edge" : $index == 1 ? "channel 1" : $index == 3 ? "channel 2" : "column $index" }]
+    if { abs([um $left] - $expected) > $place_tolerance } {
+      fail [format "column %d stands at x %.3f um, not at %.3f um beside %s" [expr { $index + 1 }] [um $left] $expected $place]
+    }
+    set expected [expr { [um $right] + ($index == 0 || $index == 2 ? $channel : 0.0) }]
+    incr index
+  }
+}
 if { $failures == $before } {
   pass [format "five memory columns of %.2f um in a core of %.2f um, unturned, pins facing the channels and the lanes" \
     $column_need $core_height]
 }
 
-# notch keep-out on every layer
-set before $failures
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
-    fail "row [$row getName] enters the notch"
+# error memories in the corner
+if { !$notched } {
+  set before $failures
+  # The stacks stand as high as whole 2.16 um steps from the core's bottom edge allow, so less
+  # than one step stays free above them.
+  set stack_step 2.16
+  set stack [lsort -command { apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] }} } } $error_memories]
+  foreach inst $stack {
+    set box [$inst getBBox]
+    if { [$inst getOrient] ne "R0" } {
+      fail "error memory [$inst getName] is [$inst getOrient], its pins do not face the logic"
+    }
+    if { abs([um [$box xMax]] - [um [$core xMax]]) > $place_tolerance } {
+      fail [format "error memory %s spans x %.3f to %.3f um, not up to the core's right edge at %.3f um" \
+        [$inst getName] [um [$box xMin]] [um [$box xMax]] [um [$core xMax]]]
+    }
+  }
+  if { [llength $stack] != 2 } {
+    fail "[llength $stack] error memories, not 2"
+  } else {
+    lassign $stack lower upper
+    if { [[$upper getBBox] yMin] - [[$lower getBBox] yMax] != $set_gap || [[$upper getBBox] xMin] != [[$lower getBBox] xMin] } {
+      fail "error memories [$lower getName] and [$upper getName] are not stacked one row apart"
+    }
+    set headroom [um [expr { [$core yMax] - [[$upper getBBox] yMax] }]]
+    if { $headroom >= $stack_step } {
+      fail [format "error memories stand %.2f um below the core's top edge, not in the upper right corner" $headroom]
+    }
+  }
+  if { $failures == $before } {
+    pass "two error memories stacked in the upper right corner, pins facing the logic"
   }
 }
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if { [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
-    fail "instance [$inst getName] lies in the notch"
+
+if { $notched } {
+  # notch keep-out on every layer
+  set before $failures
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+      fail "row [$row getName] enters the notch"
+    }
   }
-}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if { [in_notch [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
-        fail "supply wire of [$net getName] enters the notch"
-        break
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+      fail "instance [$inst getName] lies in the notch"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if { [in_notch [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
+          fail "supply wire of [$net getName] enters the notch"
+          break
+        }
       }
     }
   }
-}
-set covered {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if { [um [$box xMin]] <= $notch_x + $tolerance && [um [$box yMin]] <= $notch_y + $tolerance
-       && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax] } {
-    lappend covered [[$box getTechLayer] getName]
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [um [$box xMin]] <= $notch_x + $tolerance && [um [$box yMin]] <= $notch_y + $tolerance
+         && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax] } {
+      lappend covered [[$box getTechLayer] getName]
+    }
   }
-}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  if { [lsearch -exact $covered $layer] < 0 } {
-    fail "no routing obstruction covers the notch on $layer"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if { [lsearch -exact $covered $layer] < 0 } {
+      fail "no routing obstruction covers the notch on $layer"
+    }
   }
+} else {
+  # rectangular core and its rows
+  set before $failures
+  set margin [setting OUTLINE_MARGIN]
+  set rows [$block getRows]
+  if { [llength $rows] == 0 } {
+    fail "the core has no rows"
+    set site_width 0.0
+    set row_height 0.0
+  } else {
+    set site [[lindex $rows 0] getSite]
+    set site_width [um [$site getWidth]]
+    set row_height [um [$site getHeight]]
+  }
+  set insets [list [expr { [$core xMin] - [$die xMin] }] [expr { [$core yMin] - [$die yMin] }] \
+    [expr { [$die xMax] - [$core xMax] }] [expr { [$die yMax] - [$core yMax] }]]
+  set worst [tcl::mathfunc::max {*}[lmap inset $insets { expr { abs([um $inset] - $margin) } }]]
+  if { [$die xMin] != 0 || [$die yMin] != 0 || $worst > $site_width } {
+    fail [format "core %.3f %.3f %.3f %.3f um is not the die 0 0 %.3f %.3f um less %s um on every side" \
+      [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $die_width $die_height $margin]
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    fail [format "routing obstruction on %s at %.3f %.3f %.3f %.3f um in the rectangular outline" [[$box getTechLayer] getName] \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+
+  # macros grown by their halos
+  set halo_x [expr { round([setting MACRO_ROWS_HALO_X] * $dbu) }]
+  set halo_y [expr { round([setting MACRO_ROWS_HALO_Y] * $dbu) }]
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend keep_outs [list [$inst getName] [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
+        [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
+    }
+  }
+  proc keep_out_of { x0 y0 x1 y1 } {
+    foreach keep_out $::keep_outs {
+      lassign $keep_out name left bottom right top
+      if { $x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1 } {
+        return $name
+      }
+    }
+    return ""
+  }
+
+  # rows out of the keep-outs
+  set cover {}
+  set stray {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      lappend stray "row [$row getName] leaves the core"
+    }
+    set macro [keep_out_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { $macro ne "" } {
+      lappend stray "row [$row getName] enters the keep-out of $macro"
+    }
+    lappend cover [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach message [lrange $stray 0 4] {
+    fail $message
+  }
+  if { [llength $stray] > 5 } {
+    fail "[llength $stray] row faults in all"
+  }
+
+  # The rows stop at whole sites and rows outside a keep-out, so each keep-out counts one site
+  # and one row larger when the rows' cover of the core is measured. The row cut also drops a
+  # strip of less than one halo between a keep-out and the core's edge, such as the one above
+  # the memory columns, so the keep-out then reaches the edge.
+  set site_dbu [expr { round($site_width * $dbu) }]
+  set row_dbu [expr { round($row_height * $dbu) }]
+  foreach keep_out $keep_outs {
+    lassign $keep_out name left bottom right top
+    set left [expr { $left - [$core xMin] < $halo_x ? [$core xMin] : $left - $site_dbu }]
+    set bottom [expr { $bottom - [$core yMin] < $halo_y ? [$core yMin] : $bottom - $row_dbu }]
+    set right [expr { [$core xMax] - $right < $halo_x ? [$core xMax] : $right + $site_dbu }]
+    set top [expr { [$core yMax] - $top < $halo_y ? [$core yMax] : $top + $row_dbu }]
+    lappend cover [odb::newSetFromRect $left $bottom $right $top]
+  }
+  set open [odb::getRectangles [odb::subtractSet [odb::newSetFromRect [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+    [odb::orSets $cover]]]
+  set open_area 0.0
+  foreach rect $open {
+    set open_area [expr { $open_area + [um [expr { [$rect xMax] - [$rect xMin] }]] * [um [expr { [$rect yMax] - [$rect yMin] }]] }]
+  }
+  foreach rect [lrange $open 0 4] {
+    fail [format "no row covers the core at %.3f %.3f %.3f %.3f um" [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+  }
+  if { [llength $open] > 5 } {
+    fail [format "%d places of %.1f um2 in all have no row" [llength $open] $open_area]
+  }
+
+  # cells out of the keep-outs
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED} } {
+      continue
+    }
+    set box [$inst getBBox]
+    set macro [keep_out_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { $macro ne "" } {
+      incr intruders
+      if { $intruders <= 5 } {
+        fail [format "cell %s at %.3f %.3f um lies in the keep-out of %s" [$inst getName] [um [$box xMin]] [um [$box yMin]] $macro]
+      }
+    }
+  }
+  if { $intruders > 5 } {
+    fail "$intruders cells in all lie in macro keep-outs"
+  }
+  if { $failures == $before } {
+    pass [format "rectangular core of %.0f um2 without obstructions, rows over all of it but the macro keep-outs, no cell in a keep-out" \
+      $core_area]
+  }
+  set before $failures
 }
 
 # signal wires: layers and the notch
@@ -197,7 +425,7 @@ foreach net [$block getNets] {
       }
     } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
       set point [lrange [$decoder getPoint] 0 1]
-      if { $previous ne "" } {
+      if { $notched && $previous ne "" } {
         lassign [concat $previous $point] x0 y0 x1 y1
         if { [in_notch [expr { min($x0, $x1) }] [expr { min($y0, $y1) }] [expr { max($x0, $x1) }] [expr { max($y0, $y1) }]] } {
           lappend faults "is wired through the notch"
@@ -211,45 +439,128 @@ foreach net [$block getNets] {
   }
 }
 
-# pin sides
-set lanes_left 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
-    set lanes_left [expr { max($lanes_left, [um [[$inst getBBox] xMax]]) }]
+if { $notched } {
+  # pin sides
+  set lanes_left 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+      set lanes_left [expr { max($lanes_left, [um [[$inst getBBox] xMax]]) }]
+    }
   }
-}
-foreach bterm [$block getBTerms] {
-  if { [lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0 } {
-    continue
+  foreach bterm [$block getBTerms] {
+    if { [lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0 } {
+      continue
+    }
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set left [expr { $x < 1.0 }]
+    set right [expr { $x > $die_width - 1.0 }]
+    set bottom [expr { $y < 1.0 }]
+    switch -glob $name {
+      dbk_* { set good [expr { $left && $y >= $die_height / 2 }] }
+      src_* { set good [expr { $left && $y < $die_height / 2 }] }
+      res_* - axil_* { set good [expr { $bottom && $x >= $notch_x }] }
+      clk - reg_clk - rst_n - reg_rst_n { set good [expr { $bottom && $x > $lanes_left && $x < $notch_x }] }
+      scan_* { set good [expr { $right && $y < $notch_y }] }
+      default { set good 0 }
+    }
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        if { [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+          set good 0
+        }
+      }
+    }
+    if { !$good } {
+      fail [format "port %s at %.2f %.2f um is off its side or layer" $name $x $y]
+    }
   }
-  set name [$bterm getName]
-  set box [$bterm getBBox]
-  set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
-  set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  set left [expr { $x < 1.0 }]
-  set right [expr { $x > $die_width - 1.0 }]
-  set bottom [expr { $y < 1.0 }]
-  switch -glob $name {
-    dbk_* { set good [expr { $left && $y >= $die_height / 2 }] }
-    src_* { set good [expr { $left && $y < $die_height / 2 }] }
-    res_* - axil_* { set good [expr { $bottom && $x >= $notch_x }] }
-    clk - reg_clk - rst_n - reg_rst_n { set good [expr { $bottom && $x > $lanes_left && $x < $notch_x }] }
-    scan_* { set good [expr { $right && $y < $notch_y }] }
-    default { set good 0 }
+  if { $failures == $before } {
+    pass "notch clear on every layer, pins on their sides, signals on M1 to $top_signal"
   }
-  foreach pin [$bterm getBPins] {
-    foreach shape [$pin getBoxes] {
-      if { [[$shape getTechLayer] getRoutingLevel] > $top_level } {
-        set good 0
+} else {
+  # pin edges and places
+  set placed [expr { [llength $column_edges] == 5 && [llength $error_memories] == 2 }]
+  if { $placed } {
+    set source_right [um [lindex $column_edges 1 1]]
+    set columns_right [um [lindex $column_edges 4 1]]
+    set error_bottom [um [tcl::mathfunc::min {*}[lmap inst $error_memories { [$inst getBBox] yMin }]]]
+  } else {
+    fail "pins are checked for their edges only, without five memory columns and two error memories"
+    set source_right 0.0
+    set columns_right 0.0
+    set error_bottom 0.0
+  }
+  set misplaced {}
+  set pin_layers [dict create right [setting SIDE_PIN_LAYER] bottom [setting BOTTOM_PIN_LAYER]]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set sides {}
+    set layers {}
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        lappend layers [[$shape getTechLayer] getName]
+        if { [$shape xMin] <= [$die xMin] } { lappend sides left }
+        if { [$shape xMax] >= [$die xMax] } { lappend sides right }
+        if { [$shape yMin] <= [$die yMin] } { lappend sides bottom }
+        if { [$shape yMax] >= [$die yMax] } { lappend sides top }
+      }
+    }
+    set sides [lsort -unique $sides]
+    set layers [lsort -unique $layers]
+    set box [$bterm getBBox]
+    set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set where [format "port %s at %.2f %.2f um" $name $x $y]
+    set banned {}
+    foreach side $sides {
+      if { $side in {top left} } {
+        lappend banned $side
+      }
+    }
+    if { [llength $banned] > 0 } {
+      lappend misplaced "$where is on the [join $banned /] edge, where no pin may stand"
+      continue
+    }
+    if { [lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0 } {
+      continue
+    }
+    switch -glob $name {
+      src_* { lassign [list bottom [expr { $x < $source_right }] "under the source columns"] side inside part }
+      dbk_* { lassign [list bottom [expr { $x >= $source_right && $x < $columns_right }] "under the deblocked columns"] side inside part }
+      clk - reg_clk - rst_n - reg_rst_n { lassign [list bottom [expr { $x > $columns_right }] "right of the pixel columns"] side inside part }
+      res_* - axil_* - scan_* { lassign [list right [expr { $y < $error_bottom }] "below the error memories"] side inside part }
+      default {
+        lappend misplaced "$where has no edge in the floorplan"
+        continue
+      }
+    }
+    if { [llength $layers] == 0 } {
+      lappend misplaced "port $name has no pin shape"
+    } elseif { $sides ne $side } {
+      lappend misplaced "$where is on [expr { [llength $sides] ? "the [join $sides /] edge" : "no edge" }], not the $side"
+    } elseif { $layers ne [dict get $pin_layers $side] } {
+      lappend misplaced "$where is on [join $layers /], not [dict get $pin_layers $side]"
+    } elseif { $placed && !$inside } {
+      lappend misplaced "$where is not $part"
+    }
+    foreach layer $layers {
+      if { [[[$block getTech] findLayer $layer] getRoutingLevel] > $top_level } {
+        lappend misplaced "$where has a shape on $layer, above $top_signal"
       }
     }
   }
-  if { !$good } {
-    fail [format "port %s at %.2f %.2f um is off its side or layer" $name $x $y]
+  foreach message [lrange $misplaced 0 9] {
+    fail $message
   }
-}
-if { $failures == $before } {
-  pass "notch clear on every layer, pins on their sides, signals on M1 to $top_signal"
+  if { [llength $misplaced] > 10 } {
+    fail "[llength $misplaced] pin faults in all"
+  }
+  if { $failures == $before } {
+    pass "pins on the bottom and right edges under and beside their memories, none on the top or left, signals on M1 to $top_signal"
+  }
 }
 
 # scan: chains by their connections, from scan_in to scan_out

@@ -24,6 +24,19 @@ SIDE_RULES = [
     ("reg_rst_n", "bottom", "part under the lanes"),
     ("scan_*", "right", "lower part"),
 ]
+RECTANGLE_SIDE_RULES = [
+    ("src_*", "bottom", "part under the source columns"),
+    ("dbk_*", "bottom", "part under the deblocked columns"),
+    ("clk", "bottom", "part right of the pixel columns"),
+    ("reg_clk", "bottom", "part right of the pixel columns"),
+    ("rst_n", "bottom", "part right of the pixel columns"),
+    ("reg_rst_n", "bottom", "part right of the pixel columns"),
+    ("res_*", "right", "part below the error memories"),
+    ("axil_*", "right", "part below the error memories"),
+    ("scan_*", "right", "part below the error memories"),
+]
+# the memory stacks stand as high as whole steps of this size from the core's bottom edge allow
+STACK_STEP = 2.16
 
 failures = []
 
@@ -68,13 +81,27 @@ def box_text(box):
     return " ".join(f"{value * UNIT:.3f}" for value in (box.left, box.bottom, box.right, box.top))
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of one config file or several, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in open(path):
+            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
+
+
+def macro_size(lefs, name):
+    for path in lefs.split():
+        text = open(path).read()
+        match = re.search(rf"^\s*MACRO\s+{re.escape(name)}\s*$(.*?)^\s*END\s+{re.escape(name)}\s*$", text, flags=re.M | re.S)
+        if match:
+            size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", match.group(1), flags=re.M)
+            if not size:
+                raise ValueError(f"macro {name} in {path} has no SIZE")
+            return float(size.group(1)), float(size.group(2))
+    raise ValueError(f"no macro {name} in the kit's LEF")
 
 
 def rtl_ports(path, top):
@@ -326,7 +353,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--rtl", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--pnr", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--lefs", required=True)
@@ -336,6 +363,7 @@ def main():
     parser.add_argument("--site", required=True)
     parser.add_argument("--memory", required=True)
     parser.add_argument("--memory-columns", type=int, default=5)
+    parser.add_argument("--error-memory", default="fakeram_256x64")
     parser.add_argument("--signal-layers", nargs="+", required=True)
     parser.add_argument("--grid-layers", nargs="+", required=True)
     parser.add_argument("--work", required=True)
@@ -366,6 +394,9 @@ def main():
         passed(f"{len(expected_files)} views present")
 
     settings = read_settings(args.config)
+    shape = settings.get("OUTLINE_SHAPE", "notched")
+    if shape not in ("notched", "rectangle"):
+        raise ValueError(f"outline shape '{shape}' is neither notched nor rectangle")
     ports = rtl_ports(args.rtl, top)
     print(f"     {len(ports)} port bits in the RTL of {top}")
 
@@ -457,17 +488,30 @@ def main():
                 passed(f"{top}_{mode}_{corners[0]}.sdc reads, clocks {' and '.join(CLOCKS)} on their ports")
     check_sdc_views(args, corners, ports)
 
+    notch = None
     if not lef_read:
         width = height = None
     else:
         margin = units(settings["OUTLINE_MARGIN"])
         site_width, row_height = site
-        notch_x = math.floor(width * UNIT * (1.0 - float(settings["NOTCH_WIDTH_SHARE"])) / site_width + 0.5) * site_width
-        notch_y = math.floor(height * UNIT * (1.0 - float(settings["NOTCH_HEIGHT_SHARE"])) / row_height + 0.5) * row_height
-        notch = kdb.Box(units(notch_x), units(notch_y), width, height)
         lanes_left = units(settings["OUTLINE_MARGIN"]) + units(args.memory_columns * memory + 2 * float(settings["MEMORY_CHANNEL"]))
-        l_core = kdb.Region(kdb.Box(margin, margin, width - margin, height - margin)) - kdb.Region(notch)
-        print(f"     die {width * UNIT:.3f} x {height * UNIT:.3f} um, notch from x {notch_x:.3f} y {notch_y:.3f} um")
+        core = kdb.Box(margin, margin, width - margin, height - margin)
+        if shape == "notched":
+            notch_x = math.floor(width * UNIT * (1.0 - float(settings["NOTCH_WIDTH_SHARE"])) / site_width + 0.5) * site_width
+            notch_y = math.floor(height * UNIT * (1.0 - float(settings["NOTCH_HEIGHT_SHARE"])) / row_height + 0.5) * row_height
+            notch = kdb.Box(units(notch_x), units(notch_y), width, height)
+            open_core = kdb.Region(core) - kdb.Region(notch)
+            rules = SIDE_RULES
+            print(f"     die {width * UNIT:.3f} x {height * UNIT:.3f} um, notch from x {notch_x:.3f} y {notch_y:.3f} um")
+        else:
+            open_core = kdb.Region(core)
+            rules = RECTANGLE_SIDE_RULES
+            source_right = units(settings["OUTLINE_MARGIN"]) + units(2 * memory + float(settings["MEMORY_CHANNEL"]))
+            _, error_height = macro_size(args.lefs, args.error_memory)
+            stack = 2 * error_height + float(settings["MEMORY_SET_GAP"])
+            core_height = (core.top - core.bottom) * UNIT
+            error_bottom = units(core.bottom * UNIT + math.floor((core_height - stack) / STACK_STEP) * STACK_STEP)
+            print(f"     die {width * UNIT:.3f} x {height * UNIT:.3f} um, rectangle, error memories from y {error_bottom * UNIT:.3f} um")
 
         # pin sides and layers
         layers = {"left": settings["SIDE_PIN_LAYER"], "right": settings["SIDE_PIN_LAYER"], "bottom": settings["BOTTOM_PIN_LAYER"]}
@@ -478,7 +522,7 @@ def main():
                 if name in lef_kinds:
                     wrong.append(f"{name} has no shape")
                 continue
-            rule = next((rule for rule in SIDE_RULES if fnmatch.fnmatchcase(name, rule[0])), None)
+            rule = next((rule for rule in rules if fnmatch.fnmatchcase(name, rule[0])), None)
             sides = set.union(*(side_of(box, width, height) for _, box in shapes))
             box = shapes[0][1]
             x, y = box.center().x, box.center().y
@@ -490,18 +534,33 @@ def main():
             elif any(layer != layers[rule[1]] for layer, _ in shapes):
                 wrong.append(f"{where} is on {'/'.join(sorted({layer for layer, _ in shapes}))}, not {layers[rule[1]]}")
             else:
-                inside = {
-                    "upper half": y >= height / 2,
-                    "lower half": y < height / 2 if rule[1] == "left" else y < notch.bottom,
-                    "right part": x >= notch.left,
-                    "part under the lanes": lanes_left < x < notch.left,
-                    "lower part": y < notch.bottom,
-                }[rule[2]]
+                if shape == "notched":
+                    inside = {
+                        "upper half": y >= height / 2,
+                        "lower half": y < height / 2 if rule[1] == "left" else y < notch.bottom,
+                        "right part": x >= notch.left,
+                        "part under the lanes": lanes_left < x < notch.left,
+                        "lower part": y < notch.bottom,
+                    }[rule[2]]
+                else:
+                    inside = {
+                        "part under the source columns": x < source_right,
+                        "part under the deblocked columns": source_right <= x < lanes_left,
+                        "part right of the pixel columns": x > lanes_left,
+                        "part below the error memories": y < error_bottom,
+                    }[rule[2]]
                 if not inside:
                     wrong.append(f"{where} is not in the {rule[2]} of the {rule[1]} edge")
+        if shape == "rectangle":
+            for name in sorted(supplies):
+                sides = set().union(*(side_of(box, width, height) for _, box in lef_pins.get(name, [])))
+                if sides & {"top", "left"}:
+                    wrong.append(f"supply pin {name} is on the {'/'.join(sorted(sides & {'top', 'left'}))} edge")
         fail_each(wrong, "pin ", "{count} more pins off their side or layer")
-        if not wrong:
+        if not wrong and shape == "notched":
             passed(f"every pin on its edge, {layers['left']} on the left and right, {layers['bottom']} at the bottom")
+        elif not wrong:
+            passed(f"every pin on its edge, {layers['right']} on the right, {layers['bottom']} at the bottom, none on the top or left")
 
         # notch and obstructions
         shapes_by_layer = defaultdict(kdb.Region)
@@ -510,25 +569,27 @@ def main():
         for name, shapes in lef_pins.items():
             for layer, box in shapes:
                 shapes_by_layer[layer].insert(box)
-        entering = []
-        for layer in sorted(shapes_by_layer):
-            inside = shapes_by_layer[layer] & kdb.Region(notch)
-            if not inside.is_empty():
-                entering.append(f"{layer} ({area(inside):.1f} um2)")
-        if entering:
-            fail(f"{top}.lef puts shapes in the notch on {len(entering)} layers: {listed(entering, 12)}")
-        else:
-            passed(f"{top}.lef leaves the notch free on every layer")
+        if notch is not None:
+            entering = []
+            for layer in sorted(shapes_by_layer):
+                inside = shapes_by_layer[layer] & kdb.Region(notch)
+                if not inside.is_empty():
+                    entering.append(f"{layer} ({area(inside):.1f} um2)")
+            if entering:
+                fail(f"{top}.lef puts shapes in the notch on {len(entering)} layers: {listed(entering, 12)}")
+            else:
+                passed(f"{top}.lef leaves the notch free on every layer")
+        core_name = "L-shaped" if notch is not None else "rectangular"
         open_layers = []
         for layer in args.signal_layers:
-            gaps = l_core - obstructions[layer]
+            gaps = open_core - obstructions[layer]
             if not gaps.is_empty():
                 largest = max(gaps.merged().each(), key=lambda polygon: polygon.area())
                 open_layers.append(f"{layer} {area(gaps):.1f} um2 (largest gap within {box_text(largest.bbox())})")
         if open_layers:
-            fail(f"{top}.lef obstructions leave the L-shaped core open on {len(open_layers)} signal layers: {listed(open_layers, 12)}")
+            fail(f"{top}.lef obstructions leave the {core_name} core open on {len(open_layers)} signal layers: {listed(open_layers, 12)}")
         else:
-            passed(f"{top}.lef obstructs the L-shaped core on {args.signal_layers[0]} to {args.signal_layers[-1]}")
+            passed(f"{top}.lef obstructs the {core_name} core on {args.signal_layers[0]} to {args.signal_layers[-1]}")
 
     # layout
     gds = os.path.join(args.views, f"{top}.gds")
@@ -541,7 +602,7 @@ def main():
             layout = None
         if layout is not None:
             check_layout(args, layout, ports, lef_pins, shapes_by_layer if lef_read else None,
-                         width, height, notch if lef_read else None, supplies if lef_read else None)
+                         width, height, notch, supplies if lef_read else None)
 
     if failures:
         print(f"check-views: {len(failures)} failures")
@@ -617,10 +678,27 @@ def check_layout(args, layout, ports, lef_pins, lef_shapes, width, height, notch
     fail_each(wrong, f"{top}.gds: ", f"{top}.gds: {{count}} more label faults")
     if not wrong:
         passed(f"{top}.gds labels every port" + (" on its pin in the abstract" if lef_pins else ""))
-    if notch is None:
+    if lef_shapes is None:
         return
+    if notch is not None:
+        check_notch(layout, cell, layer_map, scale, notch)
 
-    # nothing of the block in the notch
+    # grid on the top layers against the abstract
+    for layer in args.grid_layers:
+        drawn = region(layer)
+        if drawn.is_empty():
+            fail(f"{top}.gds has no {layer}")
+            continue
+        uncovered = drawn - lef_shapes[layer]
+        if not uncovered.is_empty():
+            fail(f"{top}.lef leaves {area(uncovered):.1f} of the {area(drawn):.1f} um2 of the {layer} grid uncovered")
+        else:
+            passed(f"{top}.lef covers the {area(drawn):.1f} um2 of the {layer} grid")
+
+
+def check_notch(layout, cell, layer_map, scale, notch):
+    """Nothing of the block in the notch."""
+    top = cell.name
     inner = kdb.Box(notch.left + 4, notch.bottom + 4, notch.right - 4, notch.top - 4).transformed(scale.inverted())
     metal = {layer_map[name] for name in layer_map if re.match(r"^(M|V)\d", name)}
     outline = {layer_map[name] for name in ("BOUNDARY", "DIEAREA") if name in layer_map}
@@ -646,18 +724,6 @@ def check_layout(args, layout, ports, lef_pins, lef_shapes, width, height, notch
         passed(f"{top}.gds has no cell, metal or via in the notch")
     for layer in sorted(other):
         note(f"{top}.gds covers the notch on layer {layer}, which the kit's layer map does not name as metal or via")
-
-    # grid on the top layers against the abstract
-    for layer in args.grid_layers:
-        drawn = region(layer)
-        if drawn.is_empty():
-            fail(f"{top}.gds has no {layer}")
-            continue
-        uncovered = drawn - lef_shapes[layer]
-        if not uncovered.is_empty():
-            fail(f"{top}.lef leaves {area(uncovered):.1f} of the {area(drawn):.1f} um2 of the {layer} grid uncovered")
-        else:
-            passed(f"{top}.lef covers the {area(drawn):.1f} um2 of the {layer} grid")
 
 
 if __name__ == "__main__":

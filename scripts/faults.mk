@@ -4,7 +4,7 @@
 FAULT_RUN = $(PNR) -no_init -threads 2 -exit
 FAULT_GUARD = @test "$(FAULT_COPY)" = 1 || { echo "$@ damages built files: give FAULT_COPY=1 in a copy only"; exit 1; }
 
-.PHONY: fault-slvt fault-clock-slew fault-memory-turned fault-chain fault-reset fault-kit-scale \
+.PHONY: fault-slvt fault-clock-slew fault-memory-turned fault-pin-on-top fault-chain fault-reset fault-kit-scale \
 	fault-banned fault-macro-moved fault-cells-moved
 
 fault-slvt:
@@ -18,6 +18,10 @@ fault-clock-slew:
 fault-memory-turned:
 	$(FAULT_GUARD)
 	FAULT_DESIGN=$(CHECK_RESULTS)/3_place.odb FAULT_KIND=memory_turned $(FAULT_RUN) tests/own/damage_layout.tcl
+
+fault-pin-on-top:
+	$(FAULT_GUARD)
+	FAULT_DESIGN=$(CHECK_RESULTS)/3_place.odb FAULT_KIND=pin_on_top $(FAULT_RUN) tests/own/damage_layout.tcl
 
 fault-chain: $(CHECKS)/layout.v $(CHECKS)/broken_chain.v
 	$(FAULT_GUARD)

@@ -27,7 +27,7 @@ define write_updated_views
 	    *) libs="$(call views_corner_libs,TT)";; esac; \
 	  FLOW_DESIGN=$(3)/6_final.odb FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_VIEWS=$(2) \
 	  FLOW_RC=$(abspath $(ECO_KIT))/setRC.tcl FLOW_RCX=$(abspath $(ECO_KIT))/rcx_patterns.rules \
-	  FLOW_VIEW_SDC=$(2)/view.sdc FLOW_WRITE_SHARED=$$first \
+	  FLOW_VIEW_SDC=$(2)/view.sdc FLOW_WRITE_SHARED=$$first FLOW_OUTLINE_SHAPE=$(VIEWS_OUTLINE_SHAPE) \
 	  $(VIEWS_RUN) $(CURDIR)/flow/views.tcl > $(2)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	  first=0; \
@@ -37,6 +37,9 @@ define write_updated_views
 	cd $(3) && sha256sum 6_final.odb 6_final.gds > $(2)/source.sha256
 	@ls $(2)
 endef
+
+# notched, or rectangle for the compact derivative
+VIEWS_OUTLINE_SHAPE ?= notched
 
 ECO_VIEWS = $(FLOW_BUILD)/views_eco
 LP_VIEWS = $(FLOW_BUILD)/views_lp
@@ -61,6 +64,8 @@ VIEWS_CHECKS = $(BUILD)/views_check
 VIEWS_SIGNAL_LAYERS = M1 M2 M3 M4 M5 M6 M7
 VIEWS_GRID_LAYERS = M8 M9
 VIEWS_MEMORY = fakeram_256x128
+# settings files, a later one overriding an earlier one
+VIEWS_CONFIG ?= flow/config.mk
 # the kit's own layer map, beside the stream map of the flow's KLayout technology
 PDK_ROOT ?= /opt/pdk
 VIEWS_KIT_LAYER_MAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
@@ -69,7 +74,7 @@ VIEWS_REFERENCE_shift ?= constraints/shift.sdc
 VIEWS_SITE = $(shell sed -n 's/^export PLACE_SITE *?*= *//p' $(FLOW_PLATFORM)/config.mk)
 
 check_views = $(VIEWS_PYTHON) scripts/check_views.py --views $(1) --top $(TOP) --rtl rtl/$(TOP).sv \
-	--config flow/config.mk --pnr '$(VIEWS_RUN)' --tcl scripts/check_views.tcl --lefs '$(FLOW_LEFS)' \
+	--config $(VIEWS_CONFIG) --pnr '$(VIEWS_RUN)' --tcl scripts/check_views.tcl --lefs '$(FLOW_LEFS)' \
 	$(foreach corner,SS FF TT,--libs $(corner) '$(call views_corner_libs,$(corner))') \
 	--layer-map $(FLOW_PLATFORM)/KLayout/asap7.lyt --site '$(VIEWS_SITE)' --memory $(VIEWS_MEMORY) \
 	--signal-layers $(VIEWS_SIGNAL_LAYERS) --grid-layers $(VIEWS_GRID_LAYERS) --work $(VIEWS_CHECKS)/$(2) \

@@ -44,7 +44,15 @@ figure = "leakage_power_mw"
 name = "compact_memory_turned"
 build = "make compact-fault-memory-turned FAULT_COPY=1"
 command = "make compact-check-floorplan"
-says = "FAIL"
+says = "is turned"
+needs = ["build/compact/flow/results/asap7/cdef_search/base/3_place.odb", "build/compact/sources.inputs", "build/compact/src/patched", "build/compact/src/rtl/cdef_pkg.sv", "build/compact/src/rtl/axil_regfile.sv", "build/compact/src/rtl/candidate_sched.sv", "build/compact/src/rtl/cdef_search.sv", "build/compact/src/rtl/clock_gate.sv", "build/compact/src/rtl/direction_search.sv", "build/compact/src/rtl/error_accum.sv", "build/compact/src/rtl/filter_lane.sv", "build/compact/src/rtl/pixel_writer.sv", "build/compact/src/rtl/result_stream.sv", "build/compact/src/rtl/sram_256x128.sv", "build/compact/src/rtl/sram_256x64.sv", "build/compact/src/rtl/window_reader.sv", "build/compact/src/model/cdef_model_pkg.sv", "build/compact/src/tb/cdef_search_tb.sv", "build/compact/src/tb/cdef_search_tests.svh", "build/eco/kit/setRC.tcl", "build/eco/kit/rcx_patterns.rules", "build/eco/kit/banned_cells.txt", "build/compact/platform/setRC.tcl", "build/compact/platform/rcx_patterns.rules", "build/compact/synth/cdef_search.v", "build/compact/flow/results/asap7/cdef_search/base/1_2_yosys.v", "build/compact/flow/results/asap7/cdef_search/base/1_2_yosys.sdc"]
+release = true
+
+[[fault]]
+name = "compact_pin_on_top"
+build = "make compact-fault-pin-on-top FAULT_COPY=1"
+command = "make compact-check-floorplan"
+says = "on the top edge, where no pin may stand"
 needs = ["build/compact/flow/results/asap7/cdef_search/base/3_place.odb", "build/compact/sources.inputs", "build/compact/src/patched", "build/compact/src/rtl/cdef_pkg.sv", "build/compact/src/rtl/axil_regfile.sv", "build/compact/src/rtl/candidate_sched.sv", "build/compact/src/rtl/cdef_search.sv", "build/compact/src/rtl/clock_gate.sv", "build/compact/src/rtl/direction_search.sv", "build/compact/src/rtl/error_accum.sv", "build/compact/src/rtl/filter_lane.sv", "build/compact/src/rtl/pixel_writer.sv", "build/compact/src/rtl/result_stream.sv", "build/compact/src/rtl/sram_256x128.sv", "build/compact/src/rtl/sram_256x64.sv", "build/compact/src/rtl/window_reader.sv", "build/compact/src/model/cdef_model_pkg.sv", "build/compact/src/tb/cdef_search_tb.sv", "build/compact/src/tb/cdef_search_tests.svh", "build/eco/kit/setRC.tcl", "build/eco/kit/rcx_patterns.rules", "build/eco/kit/banned_cells.txt", "build/compact/platform/setRC.tcl", "build/compact/platform/rcx_patterns.rules", "build/compact/synth/cdef_search.v", "build/compact/flow/results/asap7/cdef_search/base/1_2_yosys.v", "build/compact/flow/results/asap7/cdef_search/base/1_2_yosys.sdc"]
 release = true
 

@@ -53,6 +53,37 @@ switch $::env(FAULT_KIND) {
       }
     }
   }
+  pin_on_top {
+    # the first deblocked or result port moved to the middle of the top edge
+    set names {}
+    foreach bterm [$block getBTerms] {
+      if { [regexp {^(dbk|res)_} [$bterm getName]] } {
+        lappend names [$bterm getName]
+      }
+    }
+    if { [llength $names] == 0 } {
+      error "no dbk_* or res_* port"
+    }
+    set moved [$block findBTerm [lindex [lsort -dictionary $names] 0]]
+    set die [$block getDieArea]
+    set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
+    set shapes 0
+    foreach pin [$moved getBPins] {
+      foreach shape [$pin getBoxes] {
+        set layer [$shape getTechLayer]
+        set width [expr { [$shape xMax] - [$shape xMin] }]
+        set height [expr { [$shape yMax] - [$shape yMin] }]
+        odb::dbBox_destroy $shape
+        odb::dbBox_create $pin $layer [expr { $middle - $width / 2 }] [expr { [$die yMax] - $height }] \
+          [expr { $middle - $width / 2 + $width }] [$die yMax]
+        incr shapes
+      }
+    }
+    if { $shapes == 0 } {
+      error "port [$moved getName] has no pin shape"
+    }
+    puts "fault: port [$moved getName] moved to the top edge at x [expr { $middle / double([$block getDbUnitsPerMicron]) }] um"
+  }
   default {
     error "unknown fault $::env(FAULT_KIND)"
   }
