@@ -19,3 +19,7 @@ export MACRO_PLACEMENT_TCL = $(COMPACT_SCRIPTS)/macros.tcl
 
 # clock tree: the 1.1 GHz design's tree and repair, with repeaters on long memory clock nets
 export POST_CTS_TCL = $(COMPACT_SCRIPTS)/post_cts.tcl
+
+# The first layout left two pins 1% over the slew limit at SS after extraction, with the
+# repair at global route keeping a tenth in hand; it keeps a fifth here.
+export SLEW_MARGIN = 20

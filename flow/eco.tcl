@@ -59,6 +59,16 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# A hold buffer can leave a long net over the slew limit. Where the flow asks for it, slew
+# and load are repaired after the hold repair, with the HB delay cells kept out, and hold is
+# repaired once more.
+if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) eq "1" } {
+  set_dont_use [get_lib_cells */HB*]
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 # Unchanged cells are locked while the new and resized ones are legalized, so that only
 # these move.
 set locked {}

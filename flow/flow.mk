@@ -201,14 +201,16 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/rout
 # An ECO round on the routed database repairs the setup and hold ends that the router's
 # wires leave short of their margins, and its result is the routed stage's database.
 FLOW_INPUTS_eco = flow/eco.tcl $(FLOW_SDC_INPUT) $(FLOW_MORE_INPUTS)
-FLOW_LINES_eco = echo 'ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) BANNED=$(FLOW_BANNED)'
+FLOW_LINES_eco = echo 'ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) BANNED=$(FLOW_BANNED)' \
+	$(if $(ROUTE_ECO_REPAIR_DESIGN),&& echo 'ROUTE_ECO_REPAIR_DESIGN=$(ROUTE_ECO_REPAIR_DESIGN)')
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/eco.inputs | flow-tool
 	rm -f $@ $(FLOW_RESULTS)/6_*.odb
 	@$(FLOW_TIMING_ENV) FLOW_DESIGN=$< FLOW_MODE_SDC=$(FLOW_SDC) \
 	FLOW_SLOW_LIBS="$(CORNER_LIBS_slow)" FLOW_FAST_LIBS="$(CORNER_LIBS_fast)" \
 	FLOW_RCX=$(FLOW_RCX_RULES) ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) FLOW_BANNED='$(FLOW_BANNED)' FLOW_ECO_DESIGN=$(FLOW_RESULTS)/5_4_eco.odb \
+	ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$(ROUTE_ECO_REPAIR_DESIGN) \
+	FLOW_BANNED='$(FLOW_BANNED)' FLOW_ECO_DESIGN=$(FLOW_RESULTS)/5_4_eco.odb \
 	FLOW_ECO_SDC=$(FLOW_RESULTS)/5_route.sdc \
 	$(FLOW_RUN) $(CURDIR)/flow/eco.tcl > $(FLOW_RESULTS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_RESULTS)/5_4_eco.log; exit 1; }
 	@grep -E "^ECO|worst slack|violations are left" $(FLOW_RESULTS)/5_4_eco.log
