@@ -2,9 +2,10 @@ source $::env(FLOW_SCRIPTS)/post_cts.tcl
 
 # memory clock repeaters
 # The upper memories' clock pins lie at the core's top edge, up to 90 um from the nearest
-# free leaf of the core tree, and with the copy buffer halfway the pin saw 60 ps of slew at SS.
-# Where the copy stands more than 20 um from its pin, a second buffer next to the pin takes the
-# pin's 25 fF off the long wire.
+# free leaf of the core tree, and with the copy buffer halfway the pin saw 60 ps of slew at SS,
+# and the copy's input 58 ps. Where the copy stands more than 20 um from its pin, a second
+# buffer next to the pin takes the pin's 25 fF off the long wire, and the copy moves next to
+# its leaf buffer, so that the long wire hangs on the copy and not on the tree above it.
 set repeat_distance [expr { 20.0 * $dbu }]
 set repeated 0
 foreach entry $::memory_clock_pins {
@@ -35,6 +36,10 @@ foreach entry $::memory_clock_pins {
   $repeater setLocation [expr { round($memory_x + ($copy_x - $memory_x) * $share) }] \
     [expr { round($memory_y + ($copy_y - $memory_y) * $share) }]
   $repeater setPlacementStatus PLACED
+  set leaf_x [expr { 2 * $copy_x - $memory_x }]
+  set leaf_y [expr { 2 * $copy_y - $memory_y }]
+  $copy setLocation [expr { round($leaf_x + ($memory_x - $leaf_x) * $share / 2.0) }] \
+    [expr { round($leaf_y + ($memory_y - $leaf_y) * $share / 2.0) }]
   puts [format "Memory clock repeater: %s/%s, %.1f um from %s" $inst_name $pin_name \
     [expr { double($distance) / $dbu }] [$copy getName]]
   incr repeated

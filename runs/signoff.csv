@@ -12,6 +12,19 @@ cdef_search,setup_slack_ns,0.020613
 cdef_search,synth_cells,50667
 cdef_search,timed_endpoints,43660
 cdef_search,wire_length_um,473732
+cdef_search_compact,bench_sb_cycles,11310
+cdef_search_compact,cell_area_um2,8267.3
+cdef_search_compact,core_area_um2,36770.8
+cdef_search_compact,die_area_um2,38453.5
+cdef_search_compact,excepted_endpoints,0
+cdef_search_compact,exceptions,2
+cdef_search_compact,hold_slack_ns,0.007823
+cdef_search_compact,period_ns,0.909
+cdef_search_compact,power_mw,98.8278
+cdef_search_compact,setup_slack_ns,0.022363
+cdef_search_compact,synth_cells,51544
+cdef_search_compact,timed_endpoints,43664
+cdef_search_compact,wire_length_um,466387
 cdef_search_eco,bench_sb_cycles,11310
 cdef_search_eco,cell_area_um2,8510.01
 cdef_search_eco,cell_changes,33705
