@@ -570,3 +570,96 @@ specification and that section. Rows GR1 to GR8 come from that reading.
        why the scan ports keep a budget in functional mode (the scan input and
        output paths are timed there).
      - Sign-off's slack check in both modes
+
+
+Compact derivative
+------------------
+
+The specification's section on the compact derivative was read before the derivative's layout
+was handed off, by a reviewer with no part in it who had only the requirements (with the
+derivative's own requirement list), the specification and that section. The reading came after
+the first layout (run record Compact 01), so several fixes state what that layout showed. Rows
+CR1 to CR9 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - The section's sketch put the window, lanes and direction search in the upper half of the
+       logic, about 6,900 um2 or half the area that the 1.1 GHz design gives them, which at
+       half the cells is 62% local density, and it gave no way to judge congestion of the
+       window-to-lane bundle.
+     - High
+     - The section gives the units where the placement puts them (the lanes over most of the
+       height beside the window registers), and a rule for going to detailed routing: no gcell
+       edge short of a track over the full capacity and no area above what detailed routing
+       can fill, judged at placement and global route with the congestion map and picture.
+     - ``make compact-placed-timing``, ``compact-congestion-picture`` and the global route's
+       report (run record Compact 01)
+   * - CR2
+     - The error memories' pins were said to face the accumulators, while the sketch had the
+       accumulators below them, so 276 memory nets would cross the lane bundle.
+     - Medium
+     - The placement puts the accumulators across the top under and beside the error memories
+       and the result stream between them and the result pins, and the section says so. No
+       memory moves.
+     - ``make compact-class-timing``: error memory reads and writes keep 283 and 118 ps of
+       setup slack (run record Compact 03)
+   * - CR3
+     - The repeaters delay six memories' clocks, which the memory read and hold budgets did not
+       count, and the clock pin was placed on the left edge for mirrored memories too.
+     - Medium
+     - The section gives the memory clock arrivals against the registers' mean (up to 65 ps
+       later, against 38 ps on the hand-off), what that costs the read and hold budgets, and
+       the pin on its pin edge.
+     - ``make compact-class-timing`` and the clock check at every corner and mode (run record
+       Compact 03)
+   * - CR4
+     - The drop was scaled from the 1.1 GHz design by cell density, while that design's worst
+       point was an error memory, whose density did not change, and the placed estimate
+       already read more than the scaled figure on VDD.
+     - Medium
+     - The scaling is dropped. The section gives sign-off's static drop on the routed layout
+       with workload activity at the bump feed points, and the placed estimate as an estimate.
+     - Sign-off's ir check (run record Compact 03)
+   * - CR5
+     - The section did not say that hold is met at FF in scan shift too.
+     - Medium
+     - The section states setup at SS and hold at FF, TT and SS in both modes.
+     - Sign-off's slack check in both modes, ``make compact-class-timing``
+   * - CR6
+     - Spare clusters were not defined for the new geometry: not where they stand, whether
+       they count in the starting area, or how they are kept off the chains.
+     - Medium
+     - A subsection gives the spare stage after the hold repair and the ECO round, on a
+       lattice in the free sites, outside the starting area, off the chains, in the SLVT share
+       and area, with every cell within 20 um of a complete cluster.
+     - ``make compact-checks`` (check-spare) and the release fault
+       ``compact_spare_cluster_missing``
+   * - CR7
+     - The band under the columns was given as 16 rows, but the halo takes 4, and the
+       coordinates mixed the die's and the core's frames.
+     - Low
+     - The section gives 12 rows of cells and 16 of tracks, in the die's frame.
+     - ``make compact-check-floorplan`` (no cell or row in a keep-out)
+   * - CR8
+     - The deblocked stream was called the densest pin range, but the source stream's pins are
+       0.342 um apart against 0.48, and the clock pins' order disagreed with the stated rule.
+     - Low
+     - Figures and order corrected, and the router's access to the source pins is stated.
+     - ``make compact-check-floorplan`` (pin ranges) and the router's report (run record
+       Compact 01)
+   * - CR9
+     - The project's own checks were not restated for the rectangle, and a ratio tolerance of
+       0.01 would pass a die 33 sites too wide.
+     - Low
+     - The section restates the checks, and the floorplan check now holds the width to within
+       one site of 1.2 times the height.
+     - ``make compact-check-floorplan`` and the release faults ``compact_pin_on_top`` and
+       ``compact_memory_turned``

@@ -34,6 +34,11 @@ Databases
      - ``build/fast/flow/results/asap7/cdef_search/base``, and ``.../spare`` for its final
        database with spare clusters
      - The frozen RTL with the metal change's patches, at 833 ps on the updated kit
+   * - Compact derivative
+     - ``build/compact/flow/results/asap7/cdef_search/base``, and ``.../spare`` for its final
+       database with spare clusters
+     - The frozen RTL with the metal change's patches, at 909 ps on the updated kit in a
+       rectangular outline
 
 Frozen design
 -------------
@@ -103,6 +108,26 @@ database at 833 ps by path class and ``fast-class-timing`` the grade's final dat
 ``fast-power-corners`` measures its power at SS, TT and FF, and ``fast-views`` and
 ``fast-check-views`` write and read back its views.
 
+Compact derivative
+------------------
+
+``compact-sources`` applies the metal change's patches to copies in ``build/compact/src``. Any
+target of the frozen design runs on the derivative with the prefix ``compact-``, in its build
+folder and with its settings: the 1.1 GHz constraints, the settings file ``compact/config.mk``
+with the derivative's outline, pin, memory and clock tree scripts, the updated kit through a copy
+of the platform folder (``build/compact/platform``), every xp33 cell banned, and an ECO round on
+the routed database that repairs setup to 15 ps and hold to 5 ps. For example
+``compact-synth``, ``compact-place``, ``compact-placed-timing``, ``compact-drop-estimate``,
+``compact-congestion-picture``, ``compact-timing-grt`` and ``compact-equiv``. ``compact-spare``
+builds it to its final database with spare clusters and its GDS.
+
+``compact-checks`` runs the derivative's own checks, ``compact-class-timing`` times its final
+database by path class at 909 ps and ``compact-handoff-timing`` the metal-change database in the
+same way, ``compact-power-corners`` measures its power at SS, TT and FF, ``compact-bumps``
+writes its feed points, and ``compact-views`` and ``compact-check-views`` write and read back its
+views. ``congestion-picture`` (with any prefix) draws the use of the routing tracks in a global
+route of the clock tree's database.
+
 Checks and bad inputs
 ---------------------
 
@@ -110,12 +135,13 @@ Checks and bad inputs
 ``check-kit-faults``, ``eco-check-faults``, ``power-corners-faults``, ``check-footprints-faults``,
 ``check-spare-faults`` and ``check-metal-faults`` show the checks failing on bad inputs, and the
 ``fault-*`` targets make the bad inputs that the sign-off configurations plant, in a copy only.
-``extra-bench-metal`` and ``extra-bench-fast`` run the extra bench on the metal-change and grade
-copies of the RTL.
+``extra-bench-metal``, ``extra-bench-fast`` and ``extra-bench-compact`` run the extra bench on the
+metal-change, grade and derivative copies of the RTL.
 
 Threads
 -------
 
 The layout runs on 6 threads (``FLOW_THREADS``), the ECO and the spare cells on 8
 (``ECO_THREADS``, ``SPARE_THREADS``), the recovery on 4 (``LP_THREADS``) and the metal change on
-8 (``METAL_THREADS``), and the grade's layout on 8 (``FAST_THREADS``), as the recorded runs did.
+8 (``METAL_THREADS``), and the grade's and the derivative's layouts on 8 (``FAST_THREADS``,
+``COMPACT_THREADS``), as the recorded runs did.

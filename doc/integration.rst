@@ -14,7 +14,9 @@ the leakage recovery on the ECO (run record LP 01) and the spare cells on the re
 extraction rules, the recovered database's leakage and timing, and 79 whole clusters of spare
 cells for later metal-only changes, with views written by ``make metal-views``. The 1.2 GHz
 grade (run record Fast 03) is the same engine laid out anew at 833 ps on the updated kit, with
-the same outline and pins (1.2 GHz grade section).
+the same outline and pins (1.2 GHz grade section). The compact derivative (run record
+Compact 03) is the same engine at 1.1 GHz in a plain rectangular outline with a pin plan of its
+own (Compact derivative section).
 The ports and registers are specified in the CDEF Strength Search Engine Interface, and the
 design in the CDEF Strength Search Engine Specification.
 
@@ -692,6 +694,73 @@ The grade's spare clusters have the hand-off's mix and lattice, so a metal-only 
 follows the Spare cells and Metal change sections, with the grade's own cluster places
 (``build/fast/flow/results/asap7/cdef_search/spare/clusters.tsv``).
 
+
+Compact derivative
+------------------
+
+The compact derivative is the same engine, header bit 45 included, at the 1.1 GHz design's
+clocks and constraints, laid out anew on the updated kit in a plain rectangular slot of its own
+(CDEF Strength Search Engine Specification, section Compact derivative; run record Compact 03).
+Its RTL is the metal change's patched copy, made again by ``make compact-sources`` in
+``build/compact/src``. Its ports are those of the hand-off by name, direction and width, but its
+outline, pin places and pin order are its own, so the SoC gives it a slot and a pin plan of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Current hand-off
+     - Compact derivative
+   * - Die
+     - 293.328 x 183.330 um with the upper-right notch
+     - 214.812 x 179.010 um rectangle (38,453 um2)
+   * - Pixel streams
+     - Left edge, deblocked upper half, source lower half
+     - Bottom edge, source x = 4.1 to 48.6 um, deblocked x = 50.7 to 112.9 um
+   * - Clocks and resets
+     - Bottom edge under the lanes
+     - Bottom edge, x = 157.3 to 169.3 um
+   * - Results, AXI4-Lite, scan
+     - Bottom right part and right edge
+     - Right edge: scan y = 4.1 to 11.0 um, AXI4-Lite 11.8 to 59.1 um, results 60.0 to
+       88.6 um
+   * - Mean insertion delay of ``clk`` at SS, TT, FF
+     - 353.3, 262.1, 210.1 ps
+     - 318.4, 238.5, 193.2 ps
+   * - Mean insertion delay of ``reg_clk`` at SS, TT, FF
+     - 347.1, 258.9, 208.6 ps
+     - 319.5, 237.9, 191.3 ps
+   * - Func constraints
+     - ``constraints/func.sdc``
+     - ``constraints/func.sdc``
+   * - Power at SS, TT, FF, workload
+     - 93.9, 99.1, 107.3 mW (``make power-corners``)
+     - POWER_CORNERS (``make compact-power-corners``)
+   * - Static drop, worst rail (sign-off)
+     - 1.89%
+     - DROP_WORST
+   * - Spare clusters
+     - 79 whole of 81
+     - 71 whole
+   * - Views
+     - ``make metal-views``, ``build/flow/views_metal``
+     - ``make compact-views``, ``build/compact/flow/views_spare``
+
+The top and left edges carry no pins. Every pin is on M5 at the bottom and on M4 at the right,
+spread evenly in each range in the order that the specification's section gives. Both clocks
+must still come from one source with coincident rising edges within 20 ps at the ports, and the
+bump grid feeds each rail every 50 um on this die as on the hand-off's
+(``signoff/bumps_compact.toml``, 32 feed points on VDD and 24 on VSS).
+
+The views are written from the derivative's final database in the same way as the hand-off's, at
+the updated layer RC and extraction rules, and its LEF obstructs the whole core on M1 to M7. The
+scan chains are its own: chains 0 to 6 hold core flops and do not invert, and chain 7 holds the
+register-clock flops behind a lockup latch and inverts. The 71 spare flops stay outside them.
+No test program has been generated for the derivative's netlist. A metal-only change on it
+follows the Spare cells and Metal change sections, with its own cluster places
+(``build/compact/flow/results/asap7/cdef_search/spare/clusters.tsv``).
 
 Software sequence
 -----------------

@@ -799,3 +799,265 @@ allows around the 54% target. The memories draw 3.28 mW per 256x128 macro and
 1.97 mW per 256x64 macro at 1.2 GHz, the 1.1 GHz figures scaled by frequency
 and rounded up. The power grid is that of the 1.1 GHz design, and the static
 drop limit stays 3% per rail. SLVT stays at most 32% of cells.
+
+
+Compact derivative
+------------------
+
+The compact derivative (sign-off configuration ``cdef_search_compact``) is the
+engine for a one-pipe SoC that has a plain rectangular slot for it beside the
+deblocking filter and the source fetch, with no neighbouring block in a corner.
+Its function is that of the current hand-off: the frozen RTL with the metal
+change's patches, header bit 45 included, at LANES 6. The clocks, port budgets,
+modes, resets, scan, clock gating, the two fixed latencies and the limits are
+those of the 1.1 GHz design, and so are its ports by name, direction and width.
+It is laid out anew in its slot on the updated kit from synthesis on: no xp33
+cell in any Vt, in synthesis and in every repair step, and the updated layer RC
+and extraction rules at every stage. It carries the hand-off's spare clusters
+(the same mix, every standard cell within 20 um of a complete cluster), so that
+it can take a metal-only change.
+
+Outline
+~~~~~~~
+
+The outline is a plain rectangle with width to height 1.2:1, and its size
+follows from a starting utilization of 62%, counted as in the 1.1 GHz design:
+the scan netlist's cell area at the floorplan, before any repair, plus the
+twelve macros, over the core area. With a core margin m of 2.16 um and
+W = 1.2 H::
+
+   A = (cell area + macro area) / 0.62
+   (W - 2m) (H - 2m) = A
+
+The estimate of 7,400 um2 of cells and 15,449 um2 of macros gives
+A = 36,853 um2, a core of about 210.7 x 174.9 um and a die of about
+215 x 179 um (38,530 um2), under the slot's ceiling of 39,000 um2.
+
+The floorplan script solves the same equation on the synthesized netlist with
+every flop at its scan size, and rounds the core to whole rows and sites. At the
+first floorplan (run record Compact 01) the scan netlist had 7,354.8 um2 of
+cells, which gave a die of 214.812 x 179.010 um (38,453.5 um2, 1.2000:1) and a
+core of 210.492 x 174.690 um (36,770.8 um2) at 62.02%. This outline is frozen
+in the derivative's settings. The floorplan check holds the rectangle, the
+ratio within 0.01, the utilization within 1% of 62% and the die ceiling.
+
+Against the 1.1 GHz design, the core has 21,322 um2 outside the macros instead
+of 26,591, so the same cells fill 34.5% of the free area instead of 27.2%.
+
+Memories
+~~~~~~~~
+
+::
+
+   y=179 +-----------------------------------------------------------+
+         | C1 |ch1| C2  C3 |ch2| C4  C5 | win |   lanes  accum  | E0 |
+         | a0 |   | a1  a0 |   | a1  a2 | dow |                 | E1 |
+         |    |   |        |   |        | re- |          result +----+
+         |----|   |--------|   |--------| gis | lanes           |  results
+         | b0 |   | b1  b0 |   | b1  b2 | ters|                 |
+         |    |   |        |   |        |     | direction search|  register file
+         +----+---+--------+---+--------+     |                 |  AXI, scan
+   y=0   +-----------------------------------------------------------+ x=215
+          source pins       deblocked pins        clocks, resets
+
+The ten pixel memories stand in the 1.1 GHz design's five two-high columns,
+since the core is high enough for them: a column needs 2 x 84 um plus the
+0.288-um gap between its sets and a 1.08-um row halo above and below, 170.45 um,
+and the core is 174.69 um high. The columns stand from the core's left edge in
+the same order and orientation (source banks 0 and 1, then deblocked banks 0 to
+2, pins of C1 and C2 and of C3 and C4 facing each other across a 14.04-um
+channel, C5 facing the logic), so the set select again sits at the pins and one
+word per bank crosses the columns on M5 to M7. The five columns take
+111.68 um of the core's 210.49, and the window, lanes and direction search
+stand beside C5 as before.
+
+Coordinates in this section are the die's, with the core from 2.16 um to
+212.652 um in x and to 176.850 um in y. The columns stand as high as the core
+allows, on a 2.16-um step from the core's bottom edge (whole rows on the 48-nm
+grid), from y = 6.48 um to 174.768 um. That leaves a band of 16 rows (4.32 um)
+under the columns, of which the row halo takes 4, so 12 rows (3.24 um, about
+360 um2 under the five columns) hold cells, and all 16 rows' horizontal tracks
+carry the pixel streams from their pins on the bottom edge into the channels
+and to the stream registers. The stream registers themselves stand in the
+channels' mouths and beside C5 (run record Compact 01 shows the pixel writer's
+cells between y = 3 and 90 um).
+
+The two error memories stand one above the other in the upper right corner,
+flush with the core's right edge, with their pins facing left. The result pins
+are on the right edge just below them. The logic area right of C5 is 98.81 um
+wide, over the whole core height except for the error memories'
+16.72 x 84.29 um. The placement puts the units by the data flow (run record
+Compact 01, and the placement picture in Compact 03): the window registers beside C5, the lanes in
+the middle of the logic over most of its height (their registers between
+x = 129 and 171 um and y = 48 and 158 um), the direction search below them, the
+accumulators across the top under and beside the error memories (y = 139 to
+173 um), the result stream between the lanes and the result pins, and the
+register file in the lower right corner at the AXI pins. The error memories'
+nets therefore run to the accumulators and the result stream beside them, and
+the window-to-lane bundle keeps the full height of the logic beside C5.
+
+The main risk of the higher density is congestion of that bundle. Each
+floorplan is judged at placement and at global route, with the congestion map
+and the layout picture, and goes to detailed routing only if no gcell edge is
+short of a track over the full capacity and no area is above what detailed
+routing can fill. The first floorplan met both (run record Compact 01): 58
+tracks over the derated capacity in a trial route at placement and 68 at global
+route, one track each and mostly on M6 at the pin edges of C3 to C5, none short
+of a track, and the tightest area, in the bundle at (152, 75) um, at 104% of
+the derated capacity and under the full.
+
+As in the 1.1 GHz design, soft blockages at 30% density keep room in the two
+pin channels, in a 6-um strip along C5's pin side and, new here, in a 6-um strip
+along the error memories' pin side, for the hold buffers that the memory inputs
+need after the clock tree. The blockages steer global placement only and are
+released before legalization.
+
+Pins
+~~~~
+
+Pins are spread evenly within each range, from left to right on the bottom edge
+and from bottom to top on the right edge, in the dictionary order of the port
+names (data bits upwards, then the ``last``, ``ready`` and ``valid`` ports), except
+for the clocks and resets, which stand in the order ``rst_n``, ``clk``, ``reg_clk``,
+``reg_rst_n`` so that each reset is beside its clock, and the scan ports, with
+``scan_en`` first and then ``scan_in`` and ``scan_out`` of chain 0 to chain 7. They
+are on M5 at the bottom and on M4 at the right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - Edge and place
+     - Ports
+     - Pins
+     - Range
+   * - Bottom, under C1 and C2
+     - Source stream
+     - 131
+     - x = 4.1 to 48.6 um
+   * - Bottom, under C3 to C5
+     - Deblocked stream
+     - 131
+     - x = 50.7 to 112.9 um
+   * - Bottom, under the middle of the logic
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``
+     - 4
+     - x = 157.3 to 169.3 um
+   * - Right, lowest
+     - ``scan_en``, then ``scan_in`` and ``scan_out`` by chain
+     - 17
+     - y = 4.1 to 11.0 um
+   * - Right, above the scan ports
+     - AXI4-Lite
+     - 112
+     - y = 11.8 to 59.1 um
+   * - Right, below the error memories
+     - Result stream
+     - 68
+     - y = 60.0 to 88.6 um
+
+The top and left edges carry no pins. Each stream's pins lie under the columns
+that its writer fills, so that its input registers stand in the band and the
+channel mouths below the memory pins that they drive. The clocks and resets
+enter under the middle of the logic, where the core clock's registers are
+centred, and the register clock enters beside the core clock so that both trees
+start from the same place. The right edge carries 197 pins on 84.4 um, 0.43 um
+apart. On the bottom edge the source stream's pins are the densest, 0.342 um
+apart (7 tracks of M5), and the deblocked stream's 0.48 um. The router reached
+every pin without a violation (run record Compact 01).
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The power grid script of the 1.1 GHz design serves unchanged, because it finds
+the pixel memory columns by query from the core's left edge, where they stand
+here too: rails on M1 and M2, straps on M5 and M6, a mesh on M7, M8 and M9, M9
+3 um wide and M7 at half pitch over the columns, and M5 straps over every
+memory's supply pins. The feed points are the SoC's bump grid on this die, one
+per rail every 50 um in each direction with VSS offset by half a pitch, on the
+M9 straps under each 16-um pad (32 points for VDD and 24 for VSS, generated
+from the routed layout into the derivative's sign-off settings).
+
+The memories draw the same power per area as in the 1.1 GHz design, 2.1 W/mm2
+over the pixel columns, and the logic is denser, since the same cells fill
+34.5% of the free area instead of 27.2%. The drop estimate of the placed layout,
+with the stated memory power, the timer's default activity and these feed
+points, read 1.71% on VDD and 1.88% on VSS, worst in the lower right of the
+logic (estimate). On the routed layout, sign-off's static analysis with the
+workload's activity gives 1.87% on VDD, worst at the error memory ``u_err_0``
+in the upper right corner, and 1.69% on VSS, worst at a clock buffer in the
+lower left, both under the 3% limit per rail (run record Compact 03). The grid
+therefore needs no straps beyond the 1.1 GHz design's.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as in the 1.1 GHz design: BUFx12 in LVT with a bound of
+25 ps on skew, clock wires estimated on M5, a slew limit of 45 ps at every
+clock pin at SS for the tree against the 60 ps that the clock check allows, the
+memories' clock pins taken off the tree while it is built and hung on copies of
+the nearest free leaf buffer afterwards, and buffers at the register clock's
+root until the mean latencies on the crossing paths agree.
+
+A memory's clock pin is at the top of its pin edge (the left edge in R0, the
+right edge in MY), so in the upper set it lies 2 um below the core's top edge,
+where the nearest free leaf can be 90 um away.
+On the first layout the copy buffer halfway along that wire left 59.7 ps of
+slew at ``u_dbk_a2``'s clock pin at SS (run record Compact 01). Where a copy
+would stand more than 20 um from its pin, a second buffer 3 um from the pin now
+takes the pin's 25 fF off the long wire, the copy stands 3 um from its leaf
+buffer, so that the long wire hangs on the copy and not on the tree net above
+it, and timing is repaired again. Six memories get one (the upper sets' five
+and ``u_err_0``). On the final database the worst clock pin is the input of
+``u_dbk_a2``'s pin buffer, at the end of 85 um of wire, with 55.7 ps of slew at
+SS, 49.8 ps at TT and 47.3 ps at FF, under the 60 ps that the clock check
+allows at every corner (run record Compact 03). That pin buffer is not part of
+the tree that is built to 45 ps, and its wire is the longest memory clock
+branch, since its memory's nearest free leaf is 88 um away.
+
+The memories' clock arrives up to 65 ps after the registers' mean at SS
+(memory clock pins 327.0 to 383.2 ps against a register mean of 318.4 ps), against
+up to 38 ps on the current hand-off (361.8 to 391.1 ps against 353.3 ps, its
+clock check). A later memory clock takes from the memory read budget
+(909 - 30 - 240 = 639 ps before the skew) and adds to the data delay that a
+memory input needs for hold (50 + 8 ps after the memory's own clock). Both are
+closed by the flow's repair on the built tree, as for the other memories: the
+pixel memory reads keep 125.9 ps of setup slack at SS and the pixel memory
+inputs 18.7 ps of hold slack at FF on the final database (run record
+Compact 03).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage of the hand-off runs on the derivative's final database, after
+the hold repair and the ECO round on the route. It places complete clusters of
+the hand-off's mix (12 cells) on a lattice in the fill's free sites, channels
+included, until every standard cell is within 20 um of one. The clusters come
+on top of the starting area, which they do not enter. Spare flops stay off the
+scan chains with their clock and inputs tied, and every spare cell counts in
+the SLVT share, the area and the instance count. On Compact 03 the stage placed
+71 clusters (852 cells, 99.4 um2, 1.39% of the standard cells), with every
+cell within 16.6 um of one.
+
+What stays as in the 1.1 GHz design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, LANES, the constraints of both modes, the port budgets, the reset
+lengths and the two fixed latencies are unchanged, so ``bench_sb_cycles`` is
+the hand-off's figure against the 17,900-cycle goal. Synthesis runs at 909 ps
+without xp33 cells. Setup is signed off at SS and hold at FF, TT and SS, in
+both the functional and the scan shift mode. Scan has eight chains stitched by
+location, chain 7 with the register-clock flops and a lockup latch. SLVT stays
+at most 32% of cells, the static drop limit 3% per rail, and signals route on
+M1 to M7.
+
+The project's own checks of the 1.1 GHz design apply with the derivative's
+plan in place of the notched one. The floorplan check holds a plain rectangle
+(no routing obstruction, rows over the whole core but the macro halos), the
+width within one site of 1.2 times the height, the starting utilization within
+1% of 62%, the die at most 39,000 um2, the memory arrangement above, no cell
+in a macro halo, each port on its edge and range with none on the top or left
+edge, signals on M1 to M7, and the scan chains. The other checks (scan shift
+through every chain, the four-state reset, the SLVT share, no banned cell, the
+spare clusters and the clock tree's slew and skew at every corner and mode)
+run unchanged on the derivative's databases.

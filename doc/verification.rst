@@ -404,8 +404,9 @@ and mode (``make metal-checks``).
 An extra bench beside the locked one (``tb/extra``) covers two cases that no run of the testbench
 aims at: a register reset while commit is 1, and a core reset at the copy. It drives the ports
 alone, takes expected scores from the reference model of the copy under test, and runs on the
-metal-change and grade copies of the RTL (``make extra-bench-metal``, ``make extra-bench-fast``,
-run in ``make metal-checks`` and ``make fast-checks``). Both resets are held at their minimum
+metal-change, grade and compact copies of the RTL (``make extra-bench-metal``,
+``make extra-bench-fast`` and ``make extra-bench-compact``, run in ``make metal-checks``,
+``make fast-checks`` and ``make compact-checks``). Both resets are held at their minimum
 lengths, and every low edge checks that the domain's ready and valid outputs are low.
 
 - Register reset while commit is 1, with the core idle and with a frame-start superblock waiting
@@ -421,7 +422,7 @@ lengths, and every low edge checks that the domain's ready and valid outputs are
   states, a pending write is refused exactly when commit reads 1, and the next frame start scores
   with bit 45 at 1 with or without a new commit, as commit read.
 
-The bench prints its count of checks (3,066 on both copies) and fails under 2,969, the fewest that
+The bench prints its count of checks (3,066 on each copy) and fails under 2,969, the fewest that
 a passing run can count. It failed on three bad copies of the RTL: commit kept over a register
 reset (20 checks failed), the pending set cleared one edge before commit (10), and bit 45 blind
 to the copy that a core reset forces. The release fault ``extra_bench_commit_kept`` plants the
@@ -429,9 +430,11 @@ first. A core reset during the copy acknowledgement that leaves wait_commit clea
 since the later reset edges set it again and no port differs. The bench uses its own models of
 the two memories, because the kit's models merge a write into the old word.
 
-The 1.2 GHz grade runs the metal change's patched RTL, model and testbench unchanged, with its own
-synthesized netlist and layout. Sign-off's bench, coverage, mutants and gate-level checks of the
-grade's configuration run on its copies, and the extra bench runs on its RTL.
+The 1.2 GHz grade and the compact derivative run the metal change's patched RTL, model and
+testbench unchanged, each with its own synthesized netlist and layout. Sign-off's bench,
+coverage, mutants and gate-level checks of their configurations run on their copies, and the
+extra bench runs on their RTL. The release fault ``compact_extra_bench_commit_kept`` plants the
+commit fault in the derivative's copy.
 
 Two checks of the hand-off run outside sign-off's faults. ``make check-views`` reads a view set
 back, and ``make check-views-faults`` shows it failing on bad copies of one: a pin moved to the
