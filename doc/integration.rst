@@ -737,10 +737,10 @@ own.
      - ``constraints/func.sdc``
    * - Power at SS, TT, FF, workload
      - 93.9, 99.1, 107.3 mW (``make power-corners``)
-     - POWER_CORNERS (``make compact-power-corners``)
+     - 94.3, 99.2, 107.6 mW (``make compact-power-corners``)
    * - Static drop, worst rail (sign-off)
      - 1.89%
-     - DROP_WORST
+     - 1.87%
    * - Spare clusters
      - 79 whole of 81
      - 71 whole
