@@ -839,7 +839,8 @@ first floorplan (run record Compact 01) the scan netlist had 7,354.8 um2 of
 cells, which gave a die of 214.812 x 179.010 um (38,453.5 um2, 1.2000:1) and a
 core of 210.492 x 174.690 um (36,770.8 um2) at 62.02%. This outline is frozen
 in the derivative's settings. The floorplan check holds the rectangle, the
-ratio within 0.01, the utilization within 1% of 62% and the die ceiling.
+width within one site of 1.2 times the height, the utilization within 1% of
+62% and the die ceiling.
 
 Against the 1.1 GHz design, the core has 21,322 um2 outside the macros instead
 of 26,591, so the same cells fill 34.5% of the free area instead of 27.2%.
@@ -1053,7 +1054,9 @@ M1 to M7.
 
 The project's own checks of the 1.1 GHz design apply with the derivative's
 plan in place of the notched one. The floorplan check holds a plain rectangle
-(no routing obstruction, rows over the whole core but the macro halos), the
+(no routing obstruction, rows over the whole core but the macro halos, where a
+strip narrower than a halo between a halo and the core's edge counts with the
+halo, since the tap step drops those rows), the
 width within one site of 1.2 times the height, the starting utilization within
 1% of 62%, the die at most 39,000 um2, the memory arrangement above, no cell
 in a macro halo, each port on its edge and range with none on the top or left
