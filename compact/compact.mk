@@ -101,13 +101,17 @@ compact-handoff-timing: $(METAL_RESULTS)/6_final.def fast/class_timing.tcl | flo
 # hand-off views of the derivative's final database, and their reading back
 COMPACT_VIEWS = $(COMPACT_BUILD)/flow/views_spare
 
-.PHONY: compact-views compact-check-views compact-power-corners compact-picture compact-bumps
+.PHONY: compact-views compact-check-views compact-check-views-faults compact-power-corners compact-picture compact-bumps
 
 compact-views: $(COMPACT_SOURCES)/patched $(COMPACT_PLATFORM)/setRC.tcl
 	+$(COMPACT_MAKE) spare-views
 
 compact-check-views:
 	+$(MAKE) --no-print-directory check-views VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_CONFIG="flow/config.mk compact/config.mk"
+
+# the view check on bad copies of the derivative's views
+compact-check-views-faults:
+	+$(MAKE) --no-print-directory check-views-faults VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_CONFIG="flow/config.mk compact/config.mk"
 
 # power at SS, TT and FF with the activity of the derivative's last sign-off run
 compact-power-corners: scripts/power_corners.py scripts/power_corners.tcl | flow-tool

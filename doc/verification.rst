@@ -442,7 +442,10 @@ top edge, an obstruction in the notch, a hole in the core's cover, a port missin
 from a Liberty file, a Liberty file cut short, an unknown cell in the netlist, a net left out of
 a SPEF, a SPEF missing, metal in the notch of the GDS, a shape on an unnamed GDS layer, an SDC
 view that sources the sign-off installation, one that leaves a port without its delay, and one
-with a budget 5 ps off. ``make power-corners`` gives every database's power at SS, TT and FF, and
+with a budget 5 ps off. On the compact derivative's views (``make compact-check-views-faults``)
+the notch copies give way to a pin moved to the top edge, one moved to the left edge, a source
+pin moved under the deblocked columns and a hole in the core's cover on M2, and the reference
+copy passes there too. ``make power-corners`` gives every database's power at SS, TT and FF, and
 fails when a corner or group is missing, when the activity annotates under 95% of the pins, or
 when the TT total lies more than 2% from sign-off's. ``make power-corners-faults`` shows it
 failing on the frozen design's activity cut to its first 20,000 entries (8.1% of the pins

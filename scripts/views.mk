@@ -84,15 +84,15 @@ check_views = $(VIEWS_PYTHON) scripts/check_views.py --views $(1) --top $(TOP) -
 check-views: scripts/check_views.py scripts/check_views.tcl scripts/check_sdc_view.tcl | flow-tool
 	@$(call check_views,$(VIEWS_DIR),$(notdir $(patsubst %/,%,$(VIEWS_DIR))))
 
-# bad copies of the views in VIEWS_DIR
-# The copies stand beside a reference copy whose LEF has the notch free and the L-shaped core
-# covered. The reference must pass, and each bad copy must fail with the finding of its fault.
+# bad copies of the views in VIEWS_DIR, for the outline that VIEWS_CONFIG gives
+# The copies stand beside a reference copy whose LEF has any notch free and the core covered.
+# The reference must pass, and each bad copy must fail with the finding of its fault.
 VIEWS_FAULTS = $(BUILD)/views_faults
 
 check-views-faults: tests/own/views_faults.py scripts/check_views.py scripts/check_views.tcl scripts/check_sdc_view.tcl | flow-tool
 	@rm -rf $(VIEWS_FAULTS)
 	@$(VIEWS_PYTHON) tests/own/views_faults.py --views $(VIEWS_DIR) --out $(VIEWS_FAULTS) --top $(TOP) \
-	  --config flow/config.mk --lefs $(FLOW_LEFS) --site '$(VIEWS_SITE)' --signal-layers $(VIEWS_SIGNAL_LAYERS) \
+	  --config $(VIEWS_CONFIG) --lefs $(FLOW_LEFS) --site '$(VIEWS_SITE)' --signal-layers $(VIEWS_SIGNAL_LAYERS) \
 	  --mode-sdc func $(VIEWS_REFERENCE_func) --mode-sdc shift $(VIEWS_REFERENCE_shift)
 	@status=0; for copy in $$(cat $(VIEWS_FAULTS)/copies.txt); do \
 	  $(call check_views,$(VIEWS_FAULTS)/$$copy,faults/$$copy) > $(VIEWS_FAULTS)/$$copy.log 2>&1; \

@@ -56,6 +56,18 @@ def write_lef(head, layers, tail):
     return "\n".join(lines) + tail
 
 
+def pin_box(text, name):
+    match = re.search(rf"^  PIN {re.escape(name)}\n.*?RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no shape of pin {name} in the abstract")
+    return match
+
+
+def move_pin(text, name, left, bottom, right, top):
+    match = pin_box(text, name)
+    return f"{text[:match.start(1)]}{left:.3f} {bottom:.3f} {right:.3f} {top:.3f}{text[match.end(4):]}"
+
+
 def remove_group(text, opening):
     start = text.index(opening)
     depth = 0
@@ -85,7 +97,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--site", required=True)
     parser.add_argument("--signal-layers", nargs="+", required=True)
@@ -96,19 +108,25 @@ def main():
     names = sorted(name for name in os.listdir(views)
                    if re.fullmatch(rf"{top}(_\w+)?\.(lef|lib|v|spef|sdc|gds)", name))
     settings = read_settings(args.config)
+    shape = settings.get("OUTLINE_SHAPE", "notched")
+    if shape not in ("notched", "rectangle"):
+        raise ValueError(f"outline shape '{shape}' is neither notched nor rectangle")
     site_width, row_height = read_site(args.lefs, args.site)
 
-    # reference abstract: notch clipped away on every layer, L-shaped core covered on the signal layers
+    # reference abstract: any notch clipped away on every layer, the core covered on the signal layers
     lef = open(os.path.join(views, f"{top}.lef")).read()
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef, re.M)
     width, height = float(size.group(1)), float(size.group(2))
-    notch_x = math.floor(width * (1.0 - float(settings["NOTCH_WIDTH_SHARE"])) / site_width + 0.5) * site_width
-    notch_y = math.floor(height * (1.0 - float(settings["NOTCH_HEIGHT_SHARE"])) / row_height + 0.5) * row_height
     margin = float(settings["OUTLINE_MARGIN"])
-    notch = kdb.Region(kdb.Box(nm(notch_x), nm(notch_y), nm(width), nm(height)))
-    core = kdb.Region(kdb.Box(nm(margin), nm(margin), nm(width - margin), nm(height - margin))) - notch
+    core = kdb.Region(kdb.Box(nm(margin), nm(margin), nm(width - margin), nm(height - margin)))
     head, body, tail = split_lef(lef)
-    layers = {layer: region - notch for layer, region in obstructions(body).items()}
+    layers = obstructions(body)
+    if shape == "notched":
+        notch_x = math.floor(width * (1.0 - float(settings["NOTCH_WIDTH_SHARE"])) / site_width + 0.5) * site_width
+        notch_y = math.floor(height * (1.0 - float(settings["NOTCH_HEIGHT_SHARE"])) / row_height + 0.5) * row_height
+        notch = kdb.Region(kdb.Box(nm(notch_x), nm(notch_y), nm(width), nm(height)))
+        core = core - notch
+        layers = {layer: region - notch for layer, region in layers.items()}
     for layer in args.signal_layers:
         layers[layer] = layers.get(layer, kdb.Region()) + core
     reference = write_lef(head, layers, tail)
@@ -116,23 +134,51 @@ def main():
     copies = {"reference": {f"{top}.lef": reference}}
     expect = {}
 
-    # a deblocked stream pin moved to the top edge of the left arm
-    pin = re.search(r"(  PIN dbk_valid\n.*?RECT\s+)[\d.]+ [\d.]+ [\d.]+ [\d.]+( ;)", reference, re.S)
-    moved = f"{pin.group(1)}{notch_x / 2:.3f} {height - 0.084:.3f} {notch_x / 2 + 0.024:.3f} {height:.3f}{pin.group(2)}"
-    copies["pin_on_top"] = {f"{top}.lef": reference[:pin.start()] + moved + reference[pin.end():]}
-    expect["pin_on_top"] = r"^FAIL pin dbk_valid .* on the top edge"
+    if shape == "notched":
+        # a deblocked stream pin moved to the top edge of the left arm
+        pin = re.search(r"(  PIN dbk_valid\n.*?RECT\s+)[\d.]+ [\d.]+ [\d.]+ [\d.]+( ;)", reference, re.S)
+        moved = f"{pin.group(1)}{notch_x / 2:.3f} {height - 0.084:.3f} {notch_x / 2 + 0.024:.3f} {height:.3f}{pin.group(2)}"
+        copies["pin_on_top"] = {f"{top}.lef": reference[:pin.start()] + moved + reference[pin.end():]}
+        expect["pin_on_top"] = r"^FAIL pin dbk_valid .* on the top edge"
 
-    # an obstruction in the notch
-    blocked = dict(layers)
-    blocked["M3"] = blocked["M3"] + kdb.Region(kdb.Box(nm(notch_x + 10), nm(notch_y + 10), nm(notch_x + 15), nm(notch_y + 15)))
-    copies["notch_obstruction"] = {f"{top}.lef": write_lef(head, blocked, tail)}
-    expect["notch_obstruction"] = r"^FAIL .* shapes in the notch on 1 layers: M3 "
+        # an obstruction in the notch
+        blocked = dict(layers)
+        blocked["M3"] = blocked["M3"] + kdb.Region(kdb.Box(nm(notch_x + 10), nm(notch_y + 10), nm(notch_x + 15), nm(notch_y + 15)))
+        copies["notch_obstruction"] = {f"{top}.lef": write_lef(head, blocked, tail)}
+        expect["notch_obstruction"] = r"^FAIL .* shapes in the notch on 1 layers: M3 "
 
-    # a hole of 40 x 20 um in the M6 cover over the lower arm
-    opened = dict(layers)
-    opened["M6"] = layers["M6"] - kdb.Region(kdb.Box(nm(margin + 20), nm(margin + 20), nm(margin + 60), nm(margin + 40)))
-    copies["open_core"] = {f"{top}.lef": write_lef(head, opened, tail)}
-    expect["open_core"] = r"^FAIL .* L-shaped core open on 1 signal layers: M6 "
+        # a hole of 40 x 20 um in the M6 cover over the lower arm
+        opened = dict(layers)
+        opened["M6"] = layers["M6"] - kdb.Region(kdb.Box(nm(margin + 20), nm(margin + 20), nm(margin + 60), nm(margin + 40)))
+        copies["open_core"] = {f"{top}.lef": write_lef(head, opened, tail)}
+        expect["open_core"] = r"^FAIL .* L-shaped core open on 1 signal layers: M6 "
+    else:
+        # pins moved to the top and left edges, where the rectangle has none
+        box = pin_box(reference, "dbk_valid")
+        left, right = float(box.group(1)), float(box.group(3))
+        copies["pin_on_top"] = {f"{top}.lef": move_pin(reference, "dbk_valid", left, height - 0.084, right, height)}
+        expect["pin_on_top"] = r"^FAIL pin dbk_valid .* on the top edge, not the bottom"
+        box = pin_box(reference, "res_valid")
+        bottom, upper = float(box.group(2)), float(box.group(4))
+        copies["pin_on_left"] = {f"{top}.lef": move_pin(reference, "res_valid", 0, bottom, 0.084, upper)}
+        expect["pin_on_left"] = r"^FAIL pin res_valid .* on the left edge, not the right"
+
+        # a source stream pin between the two middle pins of the deblocked stream
+        centers = sorted((float(match.group(1)) + float(match.group(3))) / 2
+                         for match in (pin_box(reference, name) for name in re.findall(r"^  PIN (dbk_\S+)$", reference, re.M)))
+        middle = (centers[len(centers) // 2 - 1] + centers[len(centers) // 2]) / 2
+        box = pin_box(reference, "src_valid")
+        half = (float(box.group(3)) - float(box.group(1))) / 2
+        copies["pin_out_of_range"] = {f"{top}.lef": move_pin(reference, "src_valid", middle - half, float(box.group(2)),
+                                                             middle + half, float(box.group(4)))}
+        expect["pin_out_of_range"] = r"^FAIL pin src_valid .* not in the part under the source columns of the bottom edge"
+
+        # a hole of 40 x 20 um in the M2 cover, in the upper right corner that the notched outline leaves out
+        opened = dict(layers)
+        opened["M2"] = layers["M2"] - kdb.Region(kdb.Box(nm(width - margin - 60), nm(height - margin - 40),
+                                                         nm(width - margin - 20), nm(height - margin - 20)))
+        copies["open_core"] = {f"{top}.lef": write_lef(head, opened, tail)}
+        expect["open_core"] = r"^FAIL .* rectangular core open on 1 signal layers: M2 "
 
     # a port missing from the abstract and from one timing view
     copies["lef_port_missing"] = {f"{top}.lef": re.sub(r"  PIN scan_out\[7\]\n.*?  END scan_out\[7\]\n", "", reference,
@@ -161,13 +207,14 @@ def main():
     copies["spef_missing"] = {f"{top}.lef": reference, f"{top}_SS.spef": None}
     expect["spef_missing"] = rf"^FAIL 1 views are missing or empty: {top}_SS\.spef"
 
-    # a strip of M2 in the notch of the layout
-    layout = kdb.Layout()
-    layout.read(os.path.join(views, f"{top}.gds"))
-    box = kdb.DBox(notch_x + 20, notch_y + 20, notch_x + 40, notch_y + 20.5)
-    layout.top_cell().shapes(layout.layer(20, 0)).insert(box)
-    copies["gds_metal_in_notch"] = {f"{top}.lef": reference, f"{top}.gds": layout}
-    expect["gds_metal_in_notch"] = rf"^FAIL {top}\.gds has shapes in the notch: layer 20/0"
+    if shape == "notched":
+        # a strip of M2 in the notch of the layout
+        layout = kdb.Layout()
+        layout.read(os.path.join(views, f"{top}.gds"))
+        box = kdb.DBox(notch_x + 20, notch_y + 20, notch_x + 40, notch_y + 20.5)
+        layout.top_cell().shapes(layout.layer(20, 0)).insert(box)
+        copies["gds_metal_in_notch"] = {f"{top}.lef": reference, f"{top}.gds": layout}
+        expect["gds_metal_in_notch"] = rf"^FAIL {top}\.gds has shapes in the notch: layer 20/0"
 
     # SDC views: the mode's own constraints, which source the sign-off installation; a port
     # without its delay; and one budget 5 ps off
@@ -186,7 +233,8 @@ def main():
     # a rectangle on a layer that the kit does not name, as the placement blockage once came out
     layout = kdb.Layout()
     layout.read(os.path.join(views, f"{top}.gds"))
-    layout.top_cell().shapes(layout.layer(31, 0)).insert(kdb.DBox(notch_x, notch_y, width, height))
+    blockage = kdb.DBox(notch_x, notch_y, width, height) if shape == "notched" else kdb.DBox(width / 2, height / 2, width, height)
+    layout.top_cell().shapes(layout.layer(31, 0)).insert(blockage)
     copies["gds_unnamed_layer"] = {f"{top}.lef": reference, f"{top}.gds": layout}
     expect["gds_unnamed_layer"] = rf"^FAIL {top}\.gds has shapes on 1 layers that the kit's layer map does not name: 31/0"
 
