@@ -32,3 +32,4 @@ release-1.4,GDS of all six databases and whole release sign-off of each by make 
 compact-01-floorplan,GDS and spare clusters on the first rectangular floorplan (clock pin slew 59.7 ps at SS),24.0 ps,0 ps,7.5 ps,68 tracks over the derated capacity at global route and none short,0 router violations,7713.1 um2 placed cells and 15449.3 um2 macros
 compact-02-repeaters,memory clock repeaters and whole sign-off without faults (electrical failed: 2 pins 1% over the slew limit),31.1 ps,0 ps,7.4 ps,73 tracks over the derated capacity at global route and none short,0 router violations,8213.2 um2 cells and 15449.3 um2 macros
 compact-03-signed-off,spare clusters and GDS with whole sign-off and --record (commit 3cb0dcd),22.4 ps,0 ps,7.8 ps,73 tracks over the derated capacity at global route and none short,0 router violations,8267.3 um2 cells and 15449.3 um2 macros
+release-1.5,GDS of all seven databases and whole release sign-off of each by make signoff from a clean checkout beside the project (commit 5d37f5b),22.4 ps (derivative) and 17.8 ps (grade at 833 ps) and 16.7 ps (metal change and spare cells and recovered) and 17.6 ps (ECO) and 20.6 ps (frozen),0 ps,7.8 ps (derivative) and 8.2 ps (grade) and 7.3 ps (metal change and spare cells and recovered and ECO) and 6.8 ps (frozen),none short,0 router violations,8267.3 um2 (derivative) and 8283.0 um2 (grade) and 8623.4 um2 (metal change) cells and 15449.3 um2 macros
