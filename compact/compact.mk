@@ -106,12 +106,14 @@ COMPACT_VIEWS = $(COMPACT_BUILD)/flow/views_spare
 compact-views: $(COMPACT_SOURCES)/patched $(COMPACT_PLATFORM)/setRC.tcl
 	+$(COMPACT_MAKE) spare-views
 
+COMPACT_VIEWS_SETTINGS = VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_CONFIG="flow/config.mk compact/config.mk"
+
 compact-check-views:
-	+$(MAKE) --no-print-directory check-views VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_CONFIG="flow/config.mk compact/config.mk"
+	+$(MAKE) --no-print-directory check-views $(COMPACT_VIEWS_SETTINGS)
 
 # the view check on bad copies of the derivative's views
 compact-check-views-faults:
-	+$(MAKE) --no-print-directory check-views-faults VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_CONFIG="flow/config.mk compact/config.mk"
+	+$(MAKE) --no-print-directory check-views-faults $(COMPACT_VIEWS_SETTINGS)
 
 # power at SS, TT and FF with the activity of the derivative's last sign-off run
 compact-power-corners: scripts/power_corners.py scripts/power_corners.tcl | flow-tool

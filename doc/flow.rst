@@ -124,9 +124,10 @@ builds it to its final database with spare clusters and its GDS.
 ``compact-checks`` runs the derivative's own checks, ``compact-class-timing`` times its final
 database by path class at 909 ps and ``compact-handoff-timing`` the metal-change database in the
 same way, ``compact-power-corners`` measures its power at SS, TT and FF, ``compact-bumps``
-writes its feed points, and ``compact-views`` and ``compact-check-views`` write and read back its
-views, and ``compact-check-views-faults`` shows the view check failing on bad copies of them. ``congestion-picture`` (with any prefix) draws the use of the routing tracks in a global
-route of the clock tree's database.
+writes its feed points, ``compact-views`` and ``compact-check-views`` write and read back its
+views, and ``compact-check-views-faults`` shows the view check failing on bad copies of them.
+``congestion-picture`` (with any prefix) draws the use of the routing tracks in a global route
+of the clock tree's database.
 
 Checks and bad inputs
 ---------------------

@@ -136,9 +136,8 @@ def main():
 
     if shape == "notched":
         # a deblocked stream pin moved to the top edge of the left arm
-        pin = re.search(r"(  PIN dbk_valid\n.*?RECT\s+)[\d.]+ [\d.]+ [\d.]+ [\d.]+( ;)", reference, re.S)
-        moved = f"{pin.group(1)}{notch_x / 2:.3f} {height - 0.084:.3f} {notch_x / 2 + 0.024:.3f} {height:.3f}{pin.group(2)}"
-        copies["pin_on_top"] = {f"{top}.lef": reference[:pin.start()] + moved + reference[pin.end():]}
+        copies["pin_on_top"] = {f"{top}.lef": move_pin(reference, "dbk_valid", notch_x / 2, height - 0.084,
+                                                       notch_x / 2 + 0.024, height)}
         expect["pin_on_top"] = r"^FAIL pin dbk_valid .* on the top edge"
 
         # an obstruction in the notch
