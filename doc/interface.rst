@@ -59,7 +59,9 @@ Port                Dir   Width  Clock      Description
 ==================  ====  =====  =========  ==============================================
 
 Every output is driven straight from a register, and no input has a
-combinational path to any output.
+combinational path to any output. In the counters database ``axil_rdata`` is
+the OR of two registers that are loaded at the same ``reg_clk`` edge, one of
+them 0 (section Performance counters).
 
 A beat or AXI4-Lite transfer takes place at a rising edge of its clock at which
 valid and ready are both high. The engine's ready outputs may rise and fall at
@@ -280,6 +282,12 @@ Address            Register      Bits     Field                                 
 \                                23:16    qthr2                                        RWP     0
 0x02C              PRUNE         9:0      Variance threshold                           RWP     0
 \                                19:16    Short count, clamped to 1 to 8               RWP     1
+0x040              CNT_CTRL      0        clear, writing 1 clears every counter        W1      0
+0x044              RES_INTERVAL  31:0     Result interval                              RO      0
+0x048              RES_INT_MAX   31:0     Largest result interval since a clear        RO      0
+0x04C              RES_STALL     31:0     Result stall cycles                          RO      0
+0x050              DBK_WAIT      31:0     Deblocked wait cycles                        RO      0
+0x054              SRC_WAIT      31:0     Source wait cycles                           RO      0
 0x100 + 0x10 b     LUMA_LO(b)    5:0      Luma pair 0 of band b                        RWP     0
 \                                13:8     Luma pair 1                                  RWP     0
 \                                21:16    Luma pair 2                                  RWP     0
@@ -293,9 +301,11 @@ Address            Register      Bits     Field                                 
 =================  ============  =======  ===========================================  ======  ==========
 
 A strength pair holds pri in bits 3:0 and the secondary index sec in bits 5:4.
-The band b runs from 0 to 3. STATUS[1:0], ERROR and COUNT show core state,
-which a core reset returns to the values above and a register reset leaves
-unchanged. Every other register takes its reset value on a register reset.
+The band b runs from 0 to 3. STATUS[1:0], ERROR, COUNT and the counters at
+0x044              RES_INTERVAL  31:0     Result interval                              RO      0
+and a register reset leaves unchanged. Every other register takes its reset
+value on a register reset. The registers at 0x040 to 0x054 exist in the
+counters database alone. In every other database these addresses are unmapped.
 
 These rules apply to every access:
 
@@ -406,6 +416,60 @@ and their sequence numbers are equal, the set is full. When they differ, the
 part with the lower sequence number is discarded, and its stream loads its next
 superblock into the same set, which sets ERROR[2]. Sequence number a is lower
 than b when (a - b) mod 2^16 is at least 2^15.
+
+
+Performance counters
+~~~~~~~~~~~~~~~~~~~~
+
+The counters show where the engine's time goes, and each count is defined on
+events at the ports. Clock edges below are ``clk`` edges. A cycle is counted at
+the edge that samples its signals, so an event is the set of port values that
+an edge samples, with ``dbk_ready``, ``src_ready``, ``res_valid`` and
+``res_last`` being the engine's outputs before that edge. A result transfer is
+an edge that samples ``res_valid`` and ``res_ready`` at 1.
+
+==============  ==============================================================
+Counter         Adds 1 at each edge that samples
+==============  ==============================================================
+RES_STALL       ``res_valid`` at 1 and ``res_ready`` at 0
+DBK_WAIT        ``dbk_ready`` at 1 and ``dbk_valid`` at 0, while CTRL.enable
+                is 1
+SRC_WAIT        ``src_ready`` at 1 and ``src_valid`` at 0, while CTRL.enable
+                is 1
+==============  ==============================================================
+
+CTRL.enable counts as the value that the register holds before the edge.
+RES_INTERVAL is the number of edges from one result transfer with
+``res_last`` at 1 to the next one, counting the second but not the first, so
+two such transfers at edges a and b give b - a. It is set at every such
+transfer after the first one since the last clear or core reset, and reads 0
+until then. RES_INT_MAX is the largest value that RES_INTERVAL has taken since
+the last clear or core reset, and is set at the same edge.
+
+Every count is 32 bits and stops at 0xFFFFFFFF, where it stays until it is
+cleared. The count of edges from the last ``res_last`` transfer stops there
+too, so an interval of 2^32 edges or more reads 0xFFFFFFFF.
+
+A write of 1 to CNT_CTRL[0] (strobe 0 set) clears every counter at the first
+``clk`` edge after the ``reg_clk`` edge at which the write takes effect, which
+is the edge at which ``axil_bvalid`` rises. If that ``reg_clk`` edge is edge w,
+every counter is 0 after edge w + 1, events sampled at edge w + 1 are not
+counted, and counting goes on from edge w + 2. A ``res_last`` transfer at edge
+w + 1 does not start an interval. CNT_CTRL is never refused, since it is not a
+pending register, and reads 0.
+
+A core reset clears the counters at every edge at which the registered core
+reset is low, which is from the second edge that samples ``rst_n`` low to the
+first edge that samples it high, both included. Counting goes on from the edge
+after that. A register reset leaves the counters and their counting as they
+are.
+
+A read of a counter returns the value that it holds after the ``clk`` edge one
+cycle before the ``reg_clk`` edge that accepts the read address. A read whose
+address is accepted at edge r thus counts the events sampled up to edge r - 1.
+A read accepted at the ``reg_clk`` edge at which a clear takes effect (r = w)
+returns the value before the clear, and the next possible one (r = w + 2)
+returns the count of edge w + 2 - 1 = w + 1, which is 0.
 
 
 Requests that meet

@@ -1064,3 +1064,129 @@ edge, signals on M1 to M7, and the scan chains. The other checks (scan shift
 through every chain, the four-state reset, the SLVT share, no banned cell, the
 spare clusters and the clock tree's slew and skew at every corner and mode)
 run unchanged on the derivative's databases.
+
+
+Performance counters
+--------------------
+
+The counters database adds five performance counters to the current hand-off,
+the metal-change database, so that rate control software and the SoC's
+bring-up can see where the engine's time goes. They measure the superblock
+interval at the result stream (the figure that the testbench's sustained
+workload reports as ``bench_sb_cycles``), the cycles lost to result
+back-pressure and the cycles in which either pixel stream could have sent a
+beat and did not. Every count is defined on port events, in the interface
+specification's section Performance counters, so the reference model does not
+change. No other register, field, reset value, port, result beat or latency
+changes.
+
+Unit
+~~~~
+
+The counters stand in a unit of their own, ``perf_counters``, on ``clk``. It
+samples the same port values that the interface defines its events on: the
+engine's ``dbk_ready``, ``src_ready``, ``res_valid`` and ``res_last``
+registers, the ``dbk_valid``, ``src_valid`` and ``res_ready`` inputs, and the
+register file's enable. A count adds 1 at each edge that samples its event, so
+the events need no registers of their own.
+
+==================  ====  ==============================================================
+Register            Bits  Contents
+==================  ====  ==============================================================
+``since_last``      32    Edges since the last ``res_last`` transfer, stops at all ones
+``interval_armed``  1     A ``res_last`` transfer has been seen since the last clear
+``interval``        32    RES_INTERVAL
+``interval_max``    32    RES_INT_MAX
+``stall_count``     32    RES_STALL
+``dbk_wait``        32    DBK_WAIT
+``src_wait``        32    SRC_WAIT
+``clear_seen``      1     The clear pulse at the edge before
+``read_data``       32    Counter read data, on ``reg_clk``
+==================  ====  ==============================================================
+
+At a ``res_last`` transfer ``interval`` takes ``since_last`` + 1, stopped at all
+ones, and ``interval_max`` takes the larger of itself and that value, when
+``interval_armed`` is 1. ``since_last`` then restarts at 0 and
+``interval_armed`` is set. Every count adds 1 only below all ones, so it stops
+there. A comparator of each count with all ones is cheaper than a 33rd bit and
+keeps the register at the stated value.
+
+``interval`` and ``interval_max`` change once a superblock, so they run on a
+clock gate of their own (``u_gate_interval``, as the design's other gates, with
+``scan_en`` as its test enable). Its enable is a ``res_last`` transfer, a clear
+or the registered core reset, so the gate is open while the reset is low, as
+for every other gate. The other counts change in most cycles under load and
+are not gated.
+
+The register file gets one register, ``perf_clear``, which is loaded like the
+error clear pulses: it is 1 for the one ``reg_clk`` cycle after the edge at
+which a write of 1 to CNT_CTRL[0] takes effect. Both ``clk`` edges of that
+cycle see it, and the unit clears at the first one, when ``clear_seen`` is
+still 0. The crossing is a single-cycle path of ``clk`` like the other
+signals between the clocks.
+
+A read is served from ``read_data``. At the ``reg_clk`` edge that accepts a
+read address, ``read_data`` takes the addressed counter, or 0 at any other
+address, at the same edge as the register file's own read data register takes
+its value, which is 0 at the counter addresses. ``axil_rdata`` is the OR of the
+two. The register file's read path is thus unchanged, and the counter values
+cross to ``reg_clk`` as single-cycle paths of ``clk``, like STATUS and COUNT.
+The OR adds one gate to the AXI4-Lite output budget of 1818 - 900 - 30 =
+888 ps. ``read_data`` and ``perf_clear`` clear on the registered register
+reset, and every count, ``since_last``, ``interval_armed`` and
+``clear_seen`` on the registered core reset.
+
+The unit adds 194 flops on ``clk``, 32 on ``reg_clk`` and one in the register
+file, and one clock gate. No timing exception is added.
+
+Change on the hand-off database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches that make applies to a copy, on top
+of the metal change's patches. The frozen RTL, the locked testbench and model
+and the metal change's patches stay as they are, so every earlier database
+is rebuilt unchanged. The change needs far more flops than the 81 spare flops,
+so it is taken as an all-layer ECO on the routed metal-change database. The
+unchanged logic keeps its cells, names, places and wires, the new cells go
+into free sites, and only the touched nets are routed again. The outline,
+macros, pins and pin order do not move.
+
+- The patched copy is synthesized with the frozen design's script and settings
+  without xp33 cells. The patch to the hand-off netlist is derived from that
+  netlist by a script. Registers and ports are matched by name, every
+  register input and output port of the new netlist is compared with the
+  hand-off's by simulation of both netlists from the same random register
+  and port values, and the cone of each new or changed one is taken from the
+  new netlist back to the first existing register or port. Start cells that
+  then drive nothing are removed.
+- The new cells are placed at the centre of their connected pins, near the
+  result stream, the stream ready registers and the register file's read path,
+  and legalized into free sites with every start cell held. A spare cluster
+  that the legalization moves is put back, so every standard cell stays within
+  20 um of a complete cluster.
+- The new flops are swapped for scan flops and join the chains by location:
+  the ``reg_clk`` flops join chain 7 ahead of its lockup latch, and the core
+  flops the chains nearest them, so that the eight chains stay within a few
+  flops of each other.
+- The new flops and the new clock gate hang on nearby leaves of the existing
+  trees, which are not rebuilt, and the gate's flops on its output. The
+  clock-pin slew limit of 60 ps holds at every corner and mode.
+- The touched nets are routed globally and in detail with every other wire
+  held, followed by a routed repair round for setup, hold and slew, with no
+  router violation.
+
+The equivalence check proves the final netlist equal to the patched RTL in the
+functional mode.
+
+Targets
+~~~~~~~
+
+The counters database is signed off in its own configuration at the limits of
+the 1.1 GHz design. Its own targets are those that the metal change held
+(setup at SS at least +15 ps and hold at FF at least +5 ps in both modes) and,
+against the metal-change database, at most 2% of the start standard cells
+moved, removed or resized, with the added cells, rerouted nets, changed mask
+layers and the changed-instance share reported. No banned instance, SLVT at
+most 32% of cells, a static drop of at most 3% per rail,
+``bench_sb_cycles`` at 11,310, eight full-scan chains and coverage of at
+least 90% of lines and branches with the patches stand as for the hand-off.
