@@ -73,6 +73,8 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include eco/spare_checks.mk
 -include eco/metal.mk
 -include eco/metal_checks.mk
+-include eco/counters_rtl.mk
+-include eco/counters.mk
 -include scripts/views.mk
 -include scripts/faults.mk
 -include fast/fast.mk

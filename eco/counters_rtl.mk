@@ -1,0 +1,56 @@
+# The counters change: patches on top of the metal change's, applied to copies in the build
+# folder and synthesized with the frozen design's own script and settings, without xp33 cells.
+COUNTERS_BUILD = $(BUILD)/counters
+COUNTERS_SOURCES = $(COUNTERS_BUILD)/src
+COUNTERS_SYNTH = $(COUNTERS_BUILD)/synth
+COUNTERS_PATCHES = eco/counters/rtl.patch
+COUNTERS_DESIGN_JSON = eco/counters/design.json
+COUNTERS_NEW_FILES = perf_counters.sv
+COUNTERS_RTL_FILES = $(addprefix $(COUNTERS_SOURCES)/rtl/,$(notdir $(RTL_FILES)) $(COUNTERS_NEW_FILES))
+
+.PHONY: counters-sources counters-synth counters-equiv counters-added
+
+COUNTERS_ORIGINALS = $(METAL_ORIGINALS) $(METAL_PATCHES)
+
+$(COUNTERS_BUILD)/sources.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(COUNTERS_ORIGINALS) $(COUNTERS_PATCHES) > $@.new || { rm -f $@.new; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || { echo "counters sources: inputs changed"; mv $@.new $@; }
+
+$(COUNTERS_SOURCES)/patched: $(COUNTERS_BUILD)/sources.inputs
+	rm -rf $(COUNTERS_SOURCES)
+	mkdir -p $(COUNTERS_SOURCES)/rtl $(COUNTERS_SOURCES)/model $(COUNTERS_SOURCES)/tb
+	cp $(RTL_FILES) $(COUNTERS_SOURCES)/rtl/
+	cp model/*.sv $(COUNTERS_SOURCES)/model/
+	cp tb/*.sv tb/*.svh $(COUNTERS_SOURCES)/tb/
+	for patch in $(METAL_PATCHES) $(COUNTERS_PATCHES); do patch -s -p1 -d $(COUNTERS_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+counters-sources: $(COUNTERS_SOURCES)/patched
+
+# synthesis of the patched copy with the frozen design's script, constraints and LANES, without
+# the cells that the kit update bans
+COUNTERS_BANNED = *xp33_ASAP7_75t_*
+
+$(COUNTERS_SYNTH)/$(TOP).v: $(COUNTERS_SOURCES)/patched constraints/func.sdc $(SYNTH_DEPS) $(SYNTH_OUT)/lanes.txt
+	@mkdir -p $(@D)
+	@echo "synthesis of the counters copy, log in $(@D)/synth.log"
+	@$(SYNTH) out=$(@D) sdc=constraints/func.sdc libs='$(SLOW_LIBS)' rtl='$(COUNTERS_RTL_FILES)' lanes=$(LANES) \
+		banned='$(COUNTERS_BANNED)' \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@cat $(@D)/counts.txt
+
+counters-synth: $(COUNTERS_SYNTH)/$(TOP).v
+
+counters-equiv: $(COUNTERS_SYNTH)/$(TOP).v $(EQUIV_DEPS)
+	@echo "equivalence of $< to the counters copy, log in $(COUNTERS_SYNTH)/equiv/"
+	@$(EQUIV) out=$(COUNTERS_SYNTH) netlist=$< libs='$(SLOW_LIBS)' rtl='$(COUNTERS_RTL_FILES)' lanes=$(LANES)
+
+# registers that the counters netlist adds to the metal change's, and those it drops
+counters-added: $(COUNTERS_SYNTH)/$(TOP).v $(METAL_SYNTH)/$(TOP).v
+	@grep -oE '^ +(DFF|SDF|DLL|DHL|ICG)[A-Za-z0-9_]+ +[^ ]+' $(METAL_SYNTH)/$(TOP).v | awk '{ print $$2 }' | sort \
+	  > $(COUNTERS_SYNTH)/start.registers
+	@grep -oE '^ +(DFF|SDF|DLL|DHL|ICG)[A-Za-z0-9_]+ +[^ ]+' $< | awk '{ print $$2 }' | sort > $(COUNTERS_SYNTH)/patched.registers
+	@echo "registers added: $$(comm -13 $(COUNTERS_SYNTH)/start.registers $(COUNTERS_SYNTH)/patched.registers | wc -l)"
+	@echo "registers removed:"; comm -23 $(COUNTERS_SYNTH)/start.registers $(COUNTERS_SYNTH)/patched.registers
+	@paste $(METAL_SYNTH)/counts.txt $(COUNTERS_SYNTH)/counts.txt | awk '{ printf "%-16s %10s %10s\n", $$1, $$2, $$4 }'
