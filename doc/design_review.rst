@@ -663,3 +663,85 @@ CR1 to CR9 come from that reading.
        one site of 1.2 times the height.
      - ``make compact-check-floorplan`` and the release faults ``compact_pin_on_top`` and
        ``compact_memory_turned``
+
+
+Performance counters
+--------------------
+
+The specification's section on the performance counters, with the interface
+specification's register rows and its subsection on the counters, was read
+before any layout work on the change, by a reviewer with no part in it who had
+only the requirements, the change's own requirement list and these sections.
+Rows PC1 to PC7 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PC1
+     - ``rst_n`` sampled low at edges 101 to 104 and high at 105, a clear
+       taking effect at 104. The core reset cleared ``clear_seen`` at 105,
+       so the pulse, still high at 106, cleared the counters a second time
+       and a DBK_WAIT event at 106 was lost (a read at 108 gave 1, not 2).
+     - High
+     - ``clear_seen`` has no reset and follows the pulse at every edge, so a
+       pulse clears once at its first edge, inside a reset or not. The
+       interface states the case.
+     - Testbench counters tests (clear at the end of a core reset); the
+       counters' formal proof (one clear per pulse)
+   * - PC2
+     - The paragraph after the register table had a table row pasted into
+       it, so it named only 0x044 as core state and read as if a register
+       reset cleared the other counters. The reset table did not list the
+       counters.
+     - Medium
+     - The paragraph names 0x044 to 0x054 as core state, and the reset table
+       lists the counters as cleared by ``rst_n`` and kept by ``reg_rst_n``.
+     - Testbench counters tests (register reset alone in mid-count)
+   * - PC3
+     - The interface did not say at which edge a register reset clears
+       enable, which DBK_WAIT and SRC_WAIT show to the cycle (edge 200 or
+       202 gives 2 or 4 events).
+     - Medium
+     - The interface's Resets section gives the second ``reg_clk`` edge that
+       samples ``reg_rst_n`` low for the register file, and the second
+       ``clk`` edge for the core.
+     - Testbench counters tests (register reset alone in mid-count)
+   * - PC4
+     - A ``res_last`` transfer at the edge that first samples ``rst_n`` low
+       could start the next interval or not.
+     - Low
+     - The interface states that a transfer at or before the reset's last
+       clearing edge starts no interval.
+     - Testbench counters tests (core reset alone in mid-count)
+   * - PC5
+     - No proof or tool was named for the top of the range, so mutants that
+       remove a stop would survive every simulation.
+     - Medium
+     - The specification names the formal proof on the unit and what it
+       proves, with ``make counters-formal`` and its fault runs.
+     - ``make counters-formal`` and ``make counters-formal-faults``
+   * - PC6
+     - The targets left out the spare-cluster distance, chain balance and
+       clock-pin slew, "put back" could not act with every start cell held,
+       and the fill and the 2% count were not stated. Clusters 11 and 34,
+       used by the metal change, already leave 2,269 cells beyond 20 um of a
+       complete cluster.
+     - Medium
+     - The section adds two complete clusters beside 11 and 34, states fill
+       removal and refill, gives the 2% as 1,298 of 64,945 standard cells
+       without fill, taps and decaps, and gives the chain lengths (chains 0
+       to 6 within one flop, chain 7 five or six longer) and the slew limit.
+     - The counters' own checks (clusters, pitch, scan chains, clock tree)
+   * - PC7
+     - "Only the register file runs on ``reg_clk``" no longer held, since
+       the counters' read data register does too.
+     - Low
+     - The Clocks section names the read data register, and the counters
+       section lists the three crossings.
+     - Sign-off's crossing and timing checks of the counters database

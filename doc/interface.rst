@@ -302,7 +302,7 @@ Address            Register      Bits     Field                                 
 
 A strength pair holds pri in bits 3:0 and the secondary index sec in bits 5:4.
 The band b runs from 0 to 3. STATUS[1:0], ERROR, COUNT and the counters at
-0x044              RES_INTERVAL  31:0     Result interval                              RO      0
+0x044 to 0x054 show core state, which a core reset returns to the values above
 and a register reset leaves unchanged. Every other register takes its reset
 value on a register reset. The registers at 0x040 to 0x054 exist in the
 counters database alone. In every other database these addresses are unmapped.
@@ -359,7 +359,11 @@ specification states in section Resets. The ready and valid outputs of a domain
 clear at the first edge that samples its reset low and stay low until the first
 edge that samples it high. They may rise at that edge, so the first transfer
 can take place at the next one. A beat or AXI4-Lite request whose handshake
-falls on the edge that first samples a reset low is not accepted.
+falls on the edge that first samples a reset low is not accepted. The register
+file's registers (enable, commit, the pending set and the clear pulse of
+CNT_CTRL) clear at the second ``reg_clk`` edge that samples ``reg_rst_n`` low,
+and the core's registers behind the port registers at the second ``clk`` edge
+that samples ``rst_n`` low.
 
 .. list-table::
    :header-rows: 1
@@ -372,16 +376,17 @@ falls on the edge that first samples a reset low is not accepted.
    * - ``rst_n`` alone
      - ``dbk_ready``, ``src_ready``, ``res_valid``
      - Both buffer sets, the superblock in progress and its result, the
-       shadow set (to reset values), busy, ERROR and COUNT. wait_commit is
-       set.
+       shadow set (to reset values), busy, ERROR, COUNT and the
+       performance counters. wait_commit is set.
      - The register file, with enable, commit and the pending set
    * - ``reg_rst_n`` alone
      - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``,
        ``axil_rvalid``
      - enable, commit and the pending set (to reset values), and any AXI4-Lite
        transfer in progress, which gets no response
-     - The core, with its shadow set, status and buffers. It finishes its
-       current superblock and its result, and starts no other.
+     - The core, with its shadow set, status, performance counters and
+       buffers. It finishes its current superblock and its result, and
+       starts no other.
 
 After both resets the engine is as at power-up. Enable is 0, wait_commit is 1,
 and software must write the configuration, commit it and set enable.
@@ -461,8 +466,12 @@ pending register, and reads 0.
 A core reset clears the counters at every edge at which the registered core
 reset is low, which is from the second edge that samples ``rst_n`` low to the
 first edge that samples it high, both included. Counting goes on from the edge
-after that. A register reset leaves the counters and their counting as they
-are.
+after that, and a ``res_last`` transfer at or before the last of these edges
+starts no interval. A register reset leaves the counters and their counting as
+they are, apart from the enable that DBK_WAIT and SRC_WAIT read, which it
+clears. A clear whose first ``clk`` edge falls within a core reset clears the
+counters once, at that edge, so counting goes on from the edge after the later
+of the clear's first edge and the reset's last edge.
 
 A read of a counter returns the value that it holds after the ``clk`` edge one
 cycle before the ``reg_clk`` edge that accepts the read address. A read whose

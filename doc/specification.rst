@@ -345,7 +345,8 @@ Clocks
 ``clk`` is the core clock (909 ps). ``reg_clk`` (1818 ps) is divided outside the
 block from the same source, and its rising edges coincide with every other
 rising edge of ``clk``. There is no asynchronous clock. Both clocks are created
-on their ports and timed together. Only the register file runs on ``reg_clk``.
+on their ports and timed together. Only the register file runs on ``reg_clk``,
+and in the counters database the counters' read data register too.
 
 The SoC must deliver the coincident rising edges of the two clock ports within
 20 ps of each other. This arrival difference is added to the uncertainty
@@ -1100,7 +1101,7 @@ Register            Bits  Contents
 ``stall_count``     32    RES_STALL
 ``dbk_wait``        32    DBK_WAIT
 ``src_wait``        32    SRC_WAIT
-``clear_seen``      1     The clear pulse at the edge before
+``clear_seen``      1     The clear pulse at the edge before, not reset
 ``read_data``       32    Counter read data, on ``reg_clk``
 ==================  ====  ==============================================================
 
@@ -1122,8 +1123,11 @@ The register file gets one register, ``perf_clear``, which is loaded like the
 error clear pulses: it is 1 for the one ``reg_clk`` cycle after the edge at
 which a write of 1 to CNT_CTRL[0] takes effect. Both ``clk`` edges of that
 cycle see it, and the unit clears at the first one, when ``clear_seen`` is
-still 0. The crossing is a single-cycle path of ``clk`` like the other
-signals between the clocks.
+still 0. ``clear_seen`` has no reset, so that a pulse whose first edge falls
+in the last edge of a core reset still clears once and not again at its second
+edge. The pulse and the enable cross from ``reg_clk`` to ``clk``, and the
+counts from ``clk`` to ``read_data``, as single-cycle paths of ``clk`` like the
+other signals between the clocks.
 
 A read is served from ``read_data``. At the ``reg_clk`` edge that accepts a
 read address, ``read_data`` takes the addressed counter, or 0 at any other
@@ -1133,11 +1137,22 @@ two. The register file's read path is thus unchanged, and the counter values
 cross to ``reg_clk`` as single-cycle paths of ``clk``, like STATUS and COUNT.
 The OR adds one gate to the AXI4-Lite output budget of 1818 - 900 - 30 =
 888 ps. ``read_data`` and ``perf_clear`` clear on the registered register
-reset, and every count, ``since_last``, ``interval_armed`` and
-``clear_seen`` on the registered core reset.
+reset, and every count, ``since_last`` and ``interval_armed`` on the
+registered core reset.
 
 The unit adds 194 flops on ``clk``, 32 on ``reg_clk`` and one in the register
 file, and one clock gate. No timing exception is added.
+
+No simulation reaches the top of a 32-bit count, so a formal proof on the unit
+covers it. It proves by induction, on the z3 solver, that no count wraps, that
+a count at all ones stays there until a clear or a core reset, that below it a
+count adds exactly 1 at its event and holds otherwise, that the interval
+registers change only at a ``res_last`` transfer, a clear or a reset, that the
+maximum is never below the interval, that a clear pulse clears once at its
+first edge, that the register reset leaves the counts, and that the read data
+register holds the addressed count or 0. ``make counters-formal`` runs it,
+and ``make counters-formal-faults`` shows it failing on mutated copies of the
+unit.
 
 Change on the hand-off database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1159,15 +1174,21 @@ macros, pins and pin order do not move.
   and port values, and the cone of each new or changed one is taken from the
   new netlist back to the first existing register or port. Start cells that
   then drive nothing are removed.
-- The new cells are placed at the centre of their connected pins, near the
-  result stream, the stream ready registers and the register file's read path,
-  and legalized into free sites with every start cell held. A spare cluster
-  that the legalization moves is put back, so every standard cell stays within
-  20 um of a complete cluster.
+- The fill is removed. The new cells are placed at the centre of their
+  connected pins, near the result stream, the stream ready registers and the
+  register file's read path, and legalized into free sites with every start
+  cell held, the spare clusters included. Fill goes back into the gaps after
+  routing.
+- The metal change used clusters 11 and 34, so 2,269 cells of the
+  metal-change database lie more than 20 um from a complete cluster. The
+  change places two new complete clusters in free sites beside them, so that
+  every standard cell, the new ones included, lies within 20 um of a complete
+  cluster again.
 - The new flops are swapped for scan flops and join the chains by location:
-  the ``reg_clk`` flops join chain 7 ahead of its lockup latch, and the core
-  flops the chains nearest them, so that the eight chains stay within a few
-  flops of each other.
+  the 33 ``reg_clk`` flops join chain 7 ahead of its lockup latch, and the 194
+  core flops chains 0 to 6 by location, so that these seven end within one
+  flop of each other. The chains held 1,267 to 1,269 cells, so chain 7 ends
+  5 or 6 longer than the others.
 - The new flops and the new clock gate hang on nearby leaves of the existing
   trees, which are not rebuilt, and the gate's flops on its output. The
   clock-pin slew limit of 60 ps holds at every corner and mode.
@@ -1184,9 +1205,12 @@ Targets
 The counters database is signed off in its own configuration at the limits of
 the 1.1 GHz design. Its own targets are those that the metal change held
 (setup at SS at least +15 ps and hold at FF at least +5 ps in both modes) and,
-against the metal-change database, at most 2% of the start standard cells
-moved, removed or resized, with the added cells, rerouted nets, changed mask
-layers and the changed-instance share reported. No banned instance, SLVT at
-most 32% of cells, a static drop of at most 3% per rail,
-``bench_sb_cycles`` at 11,310, eight full-scan chains and coverage of at
-least 90% of lines and branches with the patches stand as for the hand-off.
+against the metal-change database, at most 2% of its 64,945 standard cells
+(1,298, fill, taps and decaps not counted) moved, removed or resized, with the
+added cells, rerouted nets, changed mask layers and the changed-instance share
+reported. Every standard cell lies within 20 um of a complete spare cluster,
+the chain lengths differ by at most 6 flops, and the clock-pin slew stays
+under 60 ps at every corner in both modes. No banned instance, SLVT at most
+32% of cells, a static drop of at most 3% per rail, ``bench_sb_cycles`` at
+11,310, eight full-scan chains and coverage of at least 90% of lines and
+branches with the patches stand as for the hand-off.

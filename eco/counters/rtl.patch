@@ -103,7 +103,7 @@
  
 --- a/rtl/perf_counters.sv
 +++ b/rtl/perf_counters.sv
-@@ -0,0 +1,126 @@
+@@ -0,0 +1,123 @@
 +module perf_counters (
 +  input clk,
 +  input reg_clk,
@@ -151,12 +151,9 @@
 +  assign dbk_wait_event = dbk_ready & ~dbk_valid & cfg_enable;
 +  assign src_wait_event = src_ready & ~src_valid & cfg_enable;
 +
++  // not reset, so that a clear pulse that ends a core reset still clears once and only once
 +  always_ff @(posedge clk) begin
-+    if (!rst_n_q) begin
-+      clear_seen <= 1'b0;
-+    end else begin
-+      clear_seen <= perf_clear;
-+    end
++    clear_seen <= perf_clear;
 +  end
 +
 +  // event counts
