@@ -74,6 +74,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include eco/metal.mk
 -include eco/metal_checks.mk
 -include eco/counters_rtl.mk
+-include eco/counters/formal.mk
 -include eco/counters.mk
 -include scripts/views.mk
 -include scripts/faults.mk

@@ -452,6 +452,107 @@ failing on the frozen design's activity cut to its first 20,000 entries (8.1% of
 annotated) and on limits that give the memories no stated power (34% under sign-off's figure).
 
 
+Counters proofs
+---------------
+
+No simulation reaches the top of a 32-bit count, so the performance counters
+are proved formally on the patched copy of the unit. ``make counters-formal``
+runs the proofs and ``make counters-formal-faults`` runs the counters proof on
+mutated copies, each of which must fail it. The counts are defined in the
+interface specification, section Performance counters, and the unit in the
+design specification, section Performance counters.
+
+Model
+~~~~~
+
+The wrapper derives ``clk`` and ``reg_clk`` from the formal clock, so that
+every other rising edge of ``clk`` is a rising edge of ``reg_clk``. Yosys turns
+every flop and the clock gate's latch into logic on the formal clock. The kit's
+clock gate cell is replaced by a latch model, in which ENA is latched while CLK
+is low and GCLK is CLK and (latched ENA or SE).
+
+The engine's ready, valid, last and registered core reset signals are
+registers on ``clk`` that may take any value at any edge. The enable, the
+registered register reset and the clear pulse are registers on ``reg_clk``.
+The clear pulse is never high for two ``reg_clk`` cycles running, which the
+register file proof shows. ``scan_en`` is 0. The read handshake and address
+are free at every step.
+
+The checks of each edge's change start with the second ``clk`` edge, the
+first at which the clear pulse of the edge before is known. The checks that
+rely on the interval history start at the first core reset or clear, since
+the counts have no defined value before one.
+
+Proofs
+~~~~~~
+
+================  ==================================  ==========================================
+Proof             Engine                              Shows
+================  ==================================  ==========================================
+counters prove    smtbmc with z3, k-induction over    Every property below, for any length
+                  20 formal clock steps               of run
+counters cover    smtbmc with z3, 24 steps            A count held at the top, a clear of
+                                                      non-zero counts, intervals, a non-zero
+                                                      read and a read of 0 after a clear
+                                                      can be reached
+regfile prove     abc pdr, traces replayed on z3      The clear pulse is never high for two
+                                                      ``reg_clk`` cycles running after a
+                                                      register reset, and the register file
+                                                      reads 0 at 0x040 to 0x057
+regfile cover     smtbmc with z3, 16 steps            A clear pulse can be reached
+================  ==================================  ==========================================
+
+The counters proof holds the following at every ``clk`` edge.
+
+- RES_STALL, DBK_WAIT, SRC_WAIT and the count of edges since the last
+  ``res_last`` transfer stay at 0xFFFFFFFF once there. Below it each adds
+  exactly 1 at its event and holds otherwise.
+- At a ``res_last`` transfer after the first since the last clear or core
+  reset, RES_INTERVAL takes the number of edges since the previous one, or
+  0xFFFFFFFF when that is 2^32 or more, and RES_INT_MAX takes the larger of
+  itself and the new interval. A 64-bit count of edges that stops at its own
+  top serves as the reference. Neither register changes at any other edge,
+  apart from a clear or a core reset.
+- RES_INT_MAX is never below RES_INTERVAL.
+- Every count is 0 after each edge that samples the registered core reset low
+  and after the first edge that samples a clear pulse, and no interval is
+  started there. The second edge of the pulse counts as usual.
+- The register reset changes no count.
+- At a ``reg_clk`` edge the read data register takes 0 if the registered
+  register reset is low, and otherwise the addressed count as it was after the
+  ``clk`` edge before, or 0 at any other address, when a read address is
+  accepted. It holds otherwise.
+
+Fault copies
+~~~~~~~~~~~~
+
+==============================  ==================================================
+Copy                            Mutation
+==============================  ==================================================
+stall_count_wraps               RES_STALL adds 1 at the top and wraps
+since_last_wraps                The count of edges since a transfer wraps
+interval_wraps                  RES_INTERVAL takes the wrapped sum
+maximum_on_wrong_condition      RES_INT_MAX is compared with RES_INTERVAL
+clear_on_both_edges             Both edges of the pulse clear
+clear_seen_reset_by_core        The core reset clears ``clear_seen``
+gate_misses_clear               The interval clock gate does not open for a clear
+register_reset_clears_counts    The register reset clears the event counts
+wait_without_enable             DBK_WAIT counts while enable is 0
+transfer_at_clear_arms          A transfer at the clearing edge starts an interval
+read_address_swapped            A read of RES_STALL returns DBK_WAIT
+clear_pulse_held                The register file holds the clear pulse high
+register_file_answers_counters  The register file decodes 0x040 to 0x07F as its own
+==============================  ==================================================
+
+Limits of the proofs
+~~~~~~~~~~~~~~~~~~~~
+
+The proofs do not cover scan mode, clock skew or the timing of the
+single-cycle crossings between the clocks. Nor do they cover the OR of the two
+read data registers at ``axil_rdata`` or the register file's decode of a write
+to CNT_CTRL.
+
+
 Not covered
 -----------
 
