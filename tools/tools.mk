@@ -22,3 +22,6 @@ ECO_ROUTE_FINISH = tools/route_finish.tcl
 
 # the router's own steps in the spare-cell ECO: nets kept to M2 and M3, and the wiring check
 SPARE_ROUTER_HOOKS = tools/spare_route.tcl
+
+# the router's own repair of the counters change's new logic before routing
+COUNTERS_RESIZE_HOOK = tools/counters_resize.tcl
