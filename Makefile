@@ -75,7 +75,9 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include eco/metal_checks.mk
 -include eco/counters_rtl.mk
 -include eco/counters/formal.mk
+-include tests/counters_top.mk
 -include eco/counters.mk
+-include eco/counters_checks.mk
 -include scripts/views.mk
 -include scripts/faults.mk
 -include fast/fast.mk

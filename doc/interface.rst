@@ -284,7 +284,7 @@ Address            Register      Bits     Field                                 
 \                                19:16    Short count, clamped to 1 to 8               RWP     1
 0x040              CNT_CTRL      0        clear, writing 1 clears every counter        W1      0
 0x044              RES_INTERVAL  31:0     Result interval                              RO      0
-0x048              RES_INT_MAX   31:0     Largest result interval since a clear        RO      0
+0x048              RES_INT_MAX   31:0     Largest interval since a clear or reset      RO      0
 0x04C              RES_STALL     31:0     Result stall cycles                          RO      0
 0x050              DBK_WAIT      31:0     Deblocked wait cycles                        RO      0
 0x054              SRC_WAIT      31:0     Source wait cycles                           RO      0
@@ -456,12 +456,13 @@ cleared. The count of edges from the last ``res_last`` transfer stops there
 too, so an interval of 2^32 edges or more reads 0xFFFFFFFF.
 
 A write of 1 to CNT_CTRL[0] (strobe 0 set) clears every counter at the first
-``clk`` edge after the ``reg_clk`` edge at which the write takes effect, which
-is the edge at which ``axil_bvalid`` rises. If that ``reg_clk`` edge is edge w,
-every counter is 0 after edge w + 1, events sampled at edge w + 1 are not
-counted, and counting goes on from edge w + 2. A ``res_last`` transfer at edge
-w + 1 does not start an interval. CNT_CTRL is never refused, since it is not a
-pending register, and reads 0.
+``clk`` edge after the ``reg_clk`` edge at which the write takes effect. That is
+the edge at which ``axil_bvalid`` rises, or for a write cut by a register reset
+the edge that first samples ``reg_rst_n`` low (Requests that meet). If that
+``reg_clk`` edge is edge w, every counter is 0 after edge w + 1, events
+sampled at edge w + 1 are not counted, and counting goes on from edge w + 2. A
+``res_last`` transfer at edge w + 1 does not start an interval. CNT_CTRL is
+never refused, since it is not a pending register, and reads 0.
 
 A core reset clears the counters at every edge at which the registered core
 reset is low, which is from the second edge that samples ``rst_n`` low to the
@@ -512,7 +513,12 @@ Requests that meet
        at all. The pending set, commit and enable clear at the same edge, so
        no partial set is copied and no superblock starts after it.
    * - A register reset during a write
-     - The write is abandoned without a response.
+     - The write is abandoned without a response. A write whose address and
+       data were both accepted before the edge that first samples
+       ``reg_rst_n`` low takes effect at that edge, since the register file
+       clears only at the next ``reg_clk`` edge, and gets no response. A
+       write of 1 to CNT_CTRL[0] then clears the counters as stated in
+       Performance counters.
    * - A core reset during a copy
      - The shadow set holds reset values and wait_commit is 1. Commit reads 0
        if the register clock saw the copy's acknowledgement before the reset,

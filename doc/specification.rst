@@ -1094,8 +1094,9 @@ the events need no registers of their own.
 ==================  ====  ==============================================================
 Register            Bits  Contents
 ==================  ====  ==============================================================
-``since_last``      32    Edges since the last ``res_last`` transfer, stops at all ones
+``since_last``      32    Edges from the last ``res_last`` transfer, 1 after it, stops at all ones
 ``interval_armed``  1     A ``res_last`` transfer has been seen since the last clear
+``above_max``       1     ``since_last`` is above ``interval_max``
 ``interval``        32    RES_INTERVAL
 ``interval_max``    32    RES_INT_MAX
 ``stall_count``     32    RES_STALL
@@ -1105,10 +1106,17 @@ Register            Bits  Contents
 ``read_data``       32    Counter read data, on ``reg_clk``
 ==================  ====  ==============================================================
 
-At a ``res_last`` transfer ``interval`` takes ``since_last`` + 1, stopped at all
-ones, and ``interval_max`` takes the larger of itself and that value, when
-``interval_armed`` is 1. ``since_last`` then restarts at 0 and
-``interval_armed`` is set. Every count adds 1 only below all ones, so it stops
+At a ``res_last`` transfer ``interval`` takes ``since_last``, and
+``interval_max`` takes the larger of itself and ``since_last``, when
+``interval_armed`` is 1. ``since_last`` then restarts at 1 and
+``interval_armed`` is set. Because ``since_last`` counts the transfer's own
+edge, it holds the interval itself and no adder stands in front of the
+interval registers. A 32-bit magnitude compare in front of the maximum did not
+fit in the core clock cycle on the placed database, so ``above_max`` keeps the
+comparison edge by edge instead: ``since_last`` rises by one at a time and
+``interval_max`` changes only at a transfer, so ``since_last`` passes the
+maximum exactly at the edge at which it equals it. The flag is 0 after a
+clear, a reset or an armed transfer, and 1 after the first transfer. Every count adds 1 only below all ones, so it stops
 there. A comparator of each count with all ones is cheaper than a 33rd bit and
 keeps the register at the stated value.
 
@@ -1140,7 +1148,7 @@ The OR adds one gate to the AXI4-Lite output budget of 1818 - 900 - 30 =
 reset, and every count, ``since_last`` and ``interval_armed`` on the
 registered core reset.
 
-The unit adds 194 flops on ``clk``, 32 on ``reg_clk`` and one in the register
+The unit adds 195 flops on ``clk``, 32 on ``reg_clk`` and one in the register
 file, and one clock gate. No timing exception is added.
 
 No simulation reaches the top of a 32-bit count, so a formal proof on the unit
@@ -1152,7 +1160,9 @@ maximum is never below the interval, that a clear pulse clears once at its
 first edge, that the register reset leaves the counts, and that the read data
 register holds the addressed count or 0. ``make counters-formal`` runs it,
 and ``make counters-formal-faults`` shows it failing on mutated copies of the
-unit.
+unit. An own bench outside the sign-off bench also sets the counts near the top
+through the unit's registers and checks the stop at the register interface
+(``make counters-top-bench``).
 
 Change on the hand-off database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1168,33 +1178,44 @@ macros, pins and pin order do not move.
 
 - The patched copy is synthesized with the frozen design's script and settings
   without xp33 cells. The patch to the hand-off netlist is derived from that
-  netlist by a script. Registers and ports are matched by name, every
-  register input and output port of the new netlist is compared with the
-  hand-off's by simulation of both netlists from the same random register
-  and port values, and the cone of each new or changed one is taken from the
-  new netlist back to the first existing register or port. Start cells that
-  then drive nothing are removed.
-- The fill is removed. The new cells are placed at the centre of their
-  connected pins, near the result stream, the stream ready registers and the
-  register file's read path, and legalized into free sites with every start
-  cell held, the spare clusters included. Fill goes back into the gaps after
-  routing.
+  netlist by a script. Registers and ports are matched by their RTL names,
+  every register input and output port of the new netlist is compared with
+  the hand-off's by simulation of both netlists from the same random register
+  and port values and then proved, and the cone of each new or changed one is
+  taken from the new netlist back to the first existing register or port. A
+  start net is reused only where a proof shows it equal. Start cells that then
+  drive nothing are removed, and an output port keeps its buffer, whose input
+  moves to the new logic.
+- The fill is removed. The new cells are placed at the mean of their
+  connected pins, and legalized into free sites with two free sites on either
+  side and every start cell held, the spare clusters included. The deblocked
+  and source wait counts stand beside the stream ready registers, since their
+  inputs leave 559 and 429 ps. Fill goes back into the gaps after routing.
 - The metal change used clusters 11 and 34, so 2,269 cells of the
   metal-change database lie more than 20 um from a complete cluster. The
   change places two new complete clusters in free sites beside them, so that
   every standard cell, the new ones included, lies within 20 um of a complete
   cluster again.
 - The new flops are swapped for scan flops and join the chains by location:
-  the 33 ``reg_clk`` flops join chain 7 ahead of its lockup latch, and the 194
+  the 33 ``reg_clk`` flops join chain 7 ahead of its lockup latch, and the 195
   core flops chains 0 to 6 by location, so that these seven end within one
   flop of each other. The chains held 1,267 to 1,269 cells, so chain 7 ends
-  5 or 6 longer than the others.
+  5 or 6 longer than the others. A scan enable leaf takes at most four new
+  pins.
 - The new flops and the new clock gate hang on nearby leaves of the existing
-  trees, which are not rebuilt, and the gate's flops on its output. The
-  clock-pin slew limit of 60 ps holds at every corner and mode.
+  trees, which are not rebuilt, at most six new pins on a leaf, and the rest
+  in groups of at most 12 on a buffer beside a leaf. The gate's flops hang on
+  two levels of buffers behind it. The clock-pin slew limit of 60 ps holds at
+  every corner and mode.
+- Before routing, the new logic is sized and buffered on placement estimates
+  with every start cell and clock net held, since synthesis sized it for wires
+  that it could not see.
 - The touched nets are routed globally and in detail with every other wire
-  held, followed by a routed repair round for setup, hold and slew, with no
-  router violation.
+  held, with no router violation. The routed repair round for setup, hold and
+  slew then aims at the hand-off's own worst setup slack on the flow's
+  extraction, and may size the new logic and the start logic cells on paths
+  that miss, but no start buffer, inverter, flop, memory, clock tree or spare
+  cell.
 
 The equivalence check proves the final netlist equal to the patched RTL in the
 functional mode.

@@ -452,6 +452,55 @@ failing on the frozen design's activity cut to its first 20,000 entries (8.1% of
 annotated) and on limits that give the memories no stated power (34% under sign-off's figure).
 
 
+Counters bench
+--------------
+
+The counters copy's testbench patch (``eco/counters/tb.patch``) was written from the interface
+specification's section Performance counters alone. The bench counts the five counters itself
+from the port events at every ``clk`` edge, and checks every read of 0x040 to 0x054 in every run
+against that count as it stood after the edge before the one that accepted the read. Every run
+ends with a read of all five. The sign-off bench allows twelve runs, so the counters' cases run
+inside the existing ones, after each run's own checks, and the workload's traffic is unchanged
+(``bench_sb_cycles`` 11,310).
+
+==============================  ===============================================================
+Run                             Counters' cases
+==============================  ===============================================================
+random, seeds 1 and 2           Random gaps, back-pressure and register stalls over six
+                                superblocks, enable off for 2,500 edges, reads of every counter
+                                while it counts
+registers                       A clear beside a read, writes that clear nothing, a clear at byte
+                                address 0x043, reads of 0x03C, 0x058 and 0x05C, a clear while
+                                commit is 1
+reset_core                      The interval and its maximum around clears and core resets, then
+                                core resets of minimum length with reads at 16 offsets and clears
+                                from 3 edges before to 5 after the reset
+reset_reg                       Register resets in mid-count, an access in the first cycle after
+                                each, and writes to CNT_CTRL cut by a register reset in three
+                                orders of address and data at ten offsets
+reset_both                      All counters after each of the 24 resets in the cycles of a CTRL
+                                write
+other runs                      The final read
+==============================  ===============================================================
+
+The stop at 0xFFFFFFFF is out of reach of a simulation from reset, so an own bench
+(``tests/counters_top_tb.sv``, ``make counters-top-bench``, 46 checks) sets RES_STALL, DBK_WAIT,
+SRC_WAIT and ``since_last`` near the top through the unit's registers and checks the stop and the
+restart after a clear at the register interface. It reaches into the design, which the sign-off
+bench may not. Copies of the RTL with the stop taken out of RES_STALL and of DBK_WAIT each failed
+it with 4 checks, and the same copies passed every sign-off run, as expected.
+
+Twenty faulty copies of the counters RTL, made after the bench was written, were each caught by
+at least one run or by the top-of-range bench, in the project's simulator: a clear at the second
+edge or at both edges, a clear that ignores the strobe or is refused while commit is 1,
+``clear_seen`` reset by the core reset, counts without their condition, the source wait on the
+deblocked valid, an interval one edge long, the maximum as the last interval, the armed flag
+kept through a clear or a core reset, a transfer at the clear edge that arms, counters cleared by
+the register reset, a core reset one edge long, a swapped read multiplexer, a cut write that
+does not clear, and the three stops at the top. Four of the twenty were made on an earlier
+version of the unit's RTL.
+
+
 Counters proofs
 ---------------
 
@@ -531,7 +580,7 @@ Copy                            Mutation
 ==============================  ==================================================
 stall_count_wraps               RES_STALL adds 1 at the top and wraps
 since_last_wraps                The count of edges since a transfer wraps
-interval_wraps                  RES_INTERVAL takes the wrapped sum
+interval_off_by_one             RES_INTERVAL takes one edge more
 maximum_on_wrong_condition      RES_INT_MAX is compared with RES_INTERVAL
 clear_on_both_edges             Both edges of the pulse clear
 clear_seen_reset_by_core        The core reset clears ``clear_seen``

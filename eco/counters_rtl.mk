@@ -66,13 +66,16 @@ counters-added: $(COUNTERS_SYNTH)/$(TOP).v $(METAL_SYNTH)/$(TOP).v
 
 # The patch to the metal-change netlist, derived from the counters netlist: registers and ports
 # matched by name, every register input and output port compared by simulation of both
-# netlists from the same random values, and the cone of each new or changed one taken back to
-# the first start register or port. Simulation alone picks the changed ones: the start
-# netlist's own synthesis chose other values than this one's in states that the design never
-# reaches (the direction search's sums), which a proof on free registers reports as changes,
-# so the final netlist is proved equal to the counters copy as a whole instead
-# (counters-equiv-final).
+# netlists from the same random values and then proved, and the cone of each new or changed one
+# taken back to the first start register or port, reusing a start net only where a proof shows
+# it equal. Endpoints that no proof settles within its time stay as they are: they are the
+# direction search's sums, for which the start netlist's own synthesis chose other values than
+# this one's in states that the design never reaches. The final netlist is proved equal to the
+# counters copy as a whole (counters-equiv-final). Without the proofs, a start net that was 0
+# in every random pattern stood in for the stall count's all-ones compare (run record Counters
+# 03).
 COUNTERS_PATCH = $(COUNTERS_BUILD)/patch.json
+COUNTERS_DERIVE_OPTIONS = --jobs 4
 COUNTERS_DERIVE_LIBS = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
 	INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib \
 	SIMPLE_$(vt)_TT_nldm_211120.lib.gz)) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
@@ -81,13 +84,14 @@ $(COUNTERS_BUILD)/derive.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(COUNTERS_SYNTH)/$(TOP).v $(METAL_RESULTS)/6_final.v eco/counters_derive.py > $@.new \
 		|| { rm -f $@.new; exit 1; }
+	@echo 'COUNTERS_DERIVE_OPTIONS=$(COUNTERS_DERIVE_OPTIONS)' >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || { echo "counters derive: inputs changed"; mv $@.new $@; }
 
 $(COUNTERS_BUILD)/derive.inputs: $(COUNTERS_SYNTH)/$(TOP).v
 
 $(COUNTERS_PATCH): $(COUNTERS_BUILD)/derive.inputs
 	@python3 eco/counters_derive.py --new $(COUNTERS_SYNTH)/$(TOP).v --start $(METAL_RESULTS)/6_final.v \
-		--liberty $(COUNTERS_DERIVE_LIBS) --no-proof --jobs 4 --out $@ > $(COUNTERS_BUILD)/derive.log 2>&1 \
+		--liberty $(COUNTERS_DERIVE_LIBS) $(COUNTERS_DERIVE_OPTIONS) --work $(COUNTERS_BUILD)/derive --out $@ > $(COUNTERS_BUILD)/derive.log 2>&1 \
 		|| { rm -f $@; tail -20 $(COUNTERS_BUILD)/derive.log; exit 1; }
 	@grep -v '^    ' $(COUNTERS_BUILD)/derive.log
 

@@ -103,7 +103,7 @@
  
 --- a/rtl/perf_counters.sv
 +++ b/rtl/perf_counters.sv
-@@ -0,0 +1,123 @@
+@@ -0,0 +1,129 @@
 +module perf_counters (
 +  input clk,
 +  input reg_clk,
@@ -137,12 +137,12 @@
 +
 +  logic [31:0] since_last;
 +  logic interval_armed;
++  logic above_max;
 +  logic [31:0] interval;
 +  logic [31:0] interval_max;
 +  logic [31:0] stall_count;
 +  logic [31:0] dbk_wait;
 +  logic [31:0] src_wait;
-+  logic [31:0] interval_next;
 +
 +  // events at this edge
 +  assign clear = perf_clear & ~clear_seen;
@@ -175,18 +175,24 @@
 +    end
 +  end
 +
-+  // result interval
-+  assign interval_next = (since_last == ALL_ONES) ? ALL_ONES : since_last + 32'd1;
-+
++  // since_last is 1 after a res_last transfer, so that it holds the interval at the next one
++  // and no adder stands in front of the interval registers. above_max is since_last >
++  // interval_max, kept up edge by edge with an equality, since a magnitude compare of the two
++  // does not fit in front of the maximum's register.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n_q || clear) begin
 +      since_last <= '0;
 +      interval_armed <= 1'b0;
++      above_max <= 1'b0;
 +    end else if (res_end) begin
-+      since_last <= '0;
++      since_last <= 32'd1;
 +      interval_armed <= 1'b1;
-+    end else begin
-+      since_last <= interval_next;
++      above_max <= ~interval_armed;
++    end else if (since_last != ALL_ONES) begin
++      since_last <= since_last + 32'd1;
++      if (since_last == interval_max) begin
++        above_max <= 1'b1;
++      end
 +    end
 +  end
 +
@@ -203,9 +209,9 @@
 +      interval <= '0;
 +      interval_max <= '0;
 +    end else if (res_end && interval_armed) begin
-+      interval <= interval_next;
-+      if (interval_next > interval_max) begin
-+        interval_max <= interval_next;
++      interval <= since_last;
++      if (above_max) begin
++        interval_max <= since_last;
 +      end
 +    end
 +  end

@@ -18,6 +18,7 @@ module perf_counters_checks (
 
   input [31:0] since_last,
   input interval_armed,
+  input above_max,
   input [31:0] interval,
   input [31:0] interval_max,
   input [31:0] stall_count,
@@ -115,12 +116,12 @@ module perf_counters_checks (
         assert (counted($past(dbk_wait), dbk_wait, $past(dbk_idle)));
         assert (counted($past(src_wait), src_wait, $past(src_idle)));
         if ($past(last_transfer)) begin
-          assert (since_last == '0);
+          assert (since_last == 32'd1);
         end else begin
           assert (counted($past(since_last), since_last, 1'b1));
         end
-        if ($past(last_transfer) && $past(interval_armed)) begin
-          assert (interval == ($past(since_last) == TOP ? TOP : $past(since_last) + 32'd1));
+        if ($past(known) && $past(last_transfer) && $past(interval_armed)) begin
+          assert (interval == $past(since_last));
           assert (interval_max == larger($past(interval_max), interval));
         end
         if ($past(known) && $past(last_transfer) && $past(transfer_seen)) begin
@@ -138,9 +139,12 @@ module perf_counters_checks (
   always_ff @(posedge clk) begin
     if (known) begin
       assert (interval_max >= interval);
+      assert (above_max == (since_last > interval_max));
+      assert (!interval_armed || since_last != '0);
+      assert (interval_armed || interval_max == '0);
       assert (interval_armed == transfer_seen);
       if (transfer_seen) begin
-        assert (since_last == (edges_since > {32'd0, TOP} ? TOP : edges_since[31:0]));
+        assert (since_last == interval_read);
       end
     end
   end

@@ -28,14 +28,14 @@ FAULTS = [
      "if (stall_event && stall_count != ALL_ONES) begin",
      "if (stall_event) begin"),
     ("since_last_wraps", "perf_counters.sv",
-     "assign interval_next = (since_last == ALL_ONES) ? ALL_ONES : since_last + 32'd1;",
-     "assign interval_next = since_last + 32'd1;"),
-    ("interval_wraps", "perf_counters.sv",
-     "      interval <= interval_next;",
+     "end else if (since_last != ALL_ONES) begin",
+     "end else begin"),
+    ("interval_off_by_one", "perf_counters.sv",
+     "      interval <= since_last;",
      "      interval <= since_last + 32'd1;"),
     ("maximum_on_wrong_condition", "perf_counters.sv",
-     "if (interval_next > interval_max) begin",
-     "if (interval_next > interval) begin"),
+     "if (since_last == interval_max) begin",
+     "if (since_last == interval) begin"),
     ("clear_on_both_edges", "perf_counters.sv",
      "assign clear = perf_clear & ~clear_seen;",
      "assign clear = perf_clear;"),
