@@ -36,6 +36,12 @@ puts -nonewline $copy $text
 close $copy
 
 set constants {scan_en: 0}
+
+# a netlist whose registers are named by another synthesis needs the reset to pair them
+set reset_lines ""
+if {[dict exists $settings reset] && [dict get $settings reset] ne ""} {
+    set reset_lines "\nreset: {[join [lmap pair [dict get $settings reset] { string map {= {: }} $pair }] {, }]}\nreset_cycles: 4"
+}
 set job [open $folder/equiv.yaml w]
 puts $job "input_paths:
   - \['equiv/ref.v', 'equiv/ref.v.boxes'\]
@@ -48,7 +54,7 @@ golden_x: free
 coarse_cells: true
 clock: \['clk', 'reg_clk'\]
 control_rule: off
-constants: {$constants}
+constants: {$constants}$reset_lines
 hints: \['stages'\]
 threads: $threads
 budget_wall_s: [dict get $settings budget]
