@@ -30,6 +30,9 @@ Databases
    * - Metal change
      - ``.../metal``
      - The spare-cell database, by five spare cells and 16 rerouted nets
+   * - Performance counters
+     - ``.../counters``
+     - The metal-change database, by an all-layer change from the counters copy's synthesis
    * - 1.2 GHz grade
      - ``build/fast/flow/results/asap7/cdef_search/base``, and ``.../spare`` for its final
        database with spare clusters
@@ -90,6 +93,25 @@ lists the registers against the frozen netlist. ``metal`` connects the spare cel
 touched nets, splices them and checks the result. ``metal-timing``, ``metal-paths`` (the new
 paths), ``metal-layers`` (the masks re-cut), ``check-metal``, ``metal-checks``,
 ``metal-picture`` and ``metal-views`` follow.
+
+Performance counters
+--------------------
+
+``counters-sources`` applies the metal change's patches and then those in ``eco/counters`` to
+copies in ``build/counters/src``. ``counters-synth`` synthesizes the copy without xp33 cells,
+``counters-equiv`` proves it equal to the copy, ``counters-added`` lists the registers against the
+metal change's netlist, and ``counters-derive`` writes the patch to the metal-change netlist
+(``build/counters/patch.json``). ``counters`` runs the stages on the metal-change database:
+insert, place, spares, scan, clock, resize, route, repair and final, each in
+``.../counters/counters_N_STAGE.odb``, then the GDS and the changed-cell figures.
+``counters-placed-timing`` and ``counters-picture`` judge the placement before routing,
+``counters-timing`` times both modes at SS, FF and TT, and ``counters-layout-picture`` draws the
+final layout with the new cells. ``counters-checks`` runs the own checks (``check-counters``, no
+banned cell, the final netlist's equivalence, the extra bench, the proofs, the masks re-cut and
+the frozen design's clock, threshold, scan and reset checks), ``counters-formal-faults`` and
+``counters-top-bench`` the proofs' fault copies and the top-of-range bench, and
+``signoff-counters`` the whole sign-off run. ``COUNTERS_LAYOUT_VARIANT`` keeps a trial's results
+apart from the default's.
 
 1.2 GHz grade
 -------------

@@ -802,6 +802,40 @@ and stops after its current superblock. Software sets enable again, and writes t
 before any new commit, since a commit would otherwise copy the reset values.
 
 
+Performance counters
+--------------------
+
+The counters database adds five read-only counts and a clear register, which the interface
+specification defines at the ports in its section Performance counters. The grade and the
+compact derivative do not carry them, and there the addresses are unmapped and read 0.
+
+=======  ============  =====  ======================================================
+Address  Register      Bits   Field
+=======  ============  =====  ======================================================
+0x040    CNT_CTRL      0      Write 1 to clear every counter, reads 0
+0x044    RES_INTERVAL  31:0   Core clock cycles between the last two result ends
+0x048    RES_INT_MAX   31:0   Largest RES_INTERVAL since the last clear or core reset
+0x04C    RES_STALL     31:0   Cycles with ``res_valid`` 1 and ``res_ready`` 0
+0x050    DBK_WAIT      31:0   Cycles in which the deblocked stream could have sent
+0x054    SRC_WAIT      31:0   Cycles in which the source stream could have sent
+=======  ============  =====  ======================================================
+
+Rate control reads RES_INTERVAL after each superblock, or RES_INT_MAX over a frame, and compares
+it with its budget: 17,973 cycles a superblock at 3840x2160 and 30 frames/s on one pipe, against
+11,310 in the sustained workload. A superblock interval near the workload's figure while
+RES_STALL rises means that the consumer of the result stream holds the engine back, and DBK_WAIT
+or SRC_WAIT rising means that the deblocking filter or the source fetch does. The waits count
+only while CTRL.enable is 1.
+
+To measure a window, software writes 1 to CNT_CTRL, waits for the write's response and reads the
+counters at the end of the window. Each read returns its counter as it stood one core cycle
+before the read address was accepted, and the five reads of a window are not taken at one edge,
+so counts that must agree to the cycle are read twice, or with the stream stopped. A count stops
+at 0xFFFFFFFF, 3.9 s of core clock, and stays there until a clear or a core reset. A core reset
+clears every counter. A register reset leaves them and clears only the enable that the waits
+read.
+
+
 Views
 -----
 

@@ -71,6 +71,13 @@ set classes [list \
   "register to core clock" [list -from [get_clocks reg_clk] -to [get_clocks clk]] \
   "clock gate enables" [list -to [unit u_gate_*]]]
 
+# the counters database's own classes
+set counters [unit {u_counters.stall_count* u_counters.dbk_wait* u_counters.src_wait* u_counters.since_last*
+  u_counters.interval* u_counters.clear_seen* u_counters.u_gate_*}]
+if { [llength $counters] > 0 } {
+  lappend classes "counter events" [list -to $counters] "counter reads" [list -to [unit u_counters.read_data*]]
+}
+
 set summary [open $out.txt w]
 foreach delay $::env(CLASS_DELAYS) {
   set check [expr { $delay eq "max" ? "setup" : "hold" }]

@@ -33,7 +33,7 @@ define extra_bench
 		}' $(EXTRA_BENCH_OUT)/$(1)/bench.log
 endef
 
-.PHONY: extra-bench-metal extra-bench-fast extra-bench-compact
+.PHONY: extra-bench-metal extra-bench-fast extra-bench-compact extra-bench-counters
 
 extra-bench-metal: $(METAL_SOURCES)/patched $(METAL_DESIGN_JSON) tb/extra/bench_files.py $(EXTRA_BENCH_FILES)
 	$(call extra_bench,metal,$(METAL_DESIGN_JSON))
@@ -56,3 +56,6 @@ fault-extra-commit-kept-compact: $(COMPACT_SOURCES)/patched
 	$(FAULT_GUARD)
 	sed -i "0,/cfg_commit <= 1'b0;/s//cfg_commit <= cfg_commit;/" $(COMPACT_SOURCES)/rtl/axil_regfile.sv
 	grep -q "cfg_commit <= cfg_commit;" $(COMPACT_SOURCES)/rtl/axil_regfile.sv
+
+extra-bench-counters: $(COUNTERS_SOURCES)/patched $(COUNTERS_DESIGN_JSON) tb/extra/bench_files.py $(EXTRA_BENCH_FILES)
+	$(call extra_bench,counters,$(COUNTERS_DESIGN_JSON))
