@@ -15,8 +15,10 @@ COUNTERS_CHECK_RUN = python3 eco/check_counters.py --start $(METAL_RESULTS)/6_fi
 
 # The flops that the metal change joined to a chain stay joined, and every new flop is joined.
 # Register names hold a $, which a make on the command line would read as a variable, so it is
-# doubled.
-COUNTERS_LAYOUT_FLOPS = $(subst $$,$$$$,$(shell awk -F'\t' '$$3 == "flop" { print $$1 }' \
+# doubled, and brackets, which the database escapes and the checks read as a Tcl list, so they
+# take two backslashes.
+COUNTERS_LAYOUT_FLOPS = $(subst $$,$$$$,$(shell awk -F'\t' '$$3 == "flop" { name = $$1; \
+	gsub(/\[/, "\\\\[", name); gsub(/\]/, "\\\\]", name); print name }' \
 	$(COUNTERS_LAYOUT_RESULTS)/counters_4_cells.tsv 2>/dev/null))
 COUNTERS_JOINED = $(METAL_FLOPS) $(COUNTERS_LAYOUT_FLOPS)
 COUNTERS_CHECK_VARIABLES = CHECKS=$(COUNTERS_CHECKS) CLOCK_DESIGN=$(COUNTERS_LAYOUT_RESULTS)/6_final.odb \

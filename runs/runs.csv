@@ -33,3 +33,6 @@ compact-01-floorplan,GDS and spare clusters on the first rectangular floorplan (
 compact-02-repeaters,memory clock repeaters and whole sign-off without faults (electrical failed: 2 pins 1% over the slew limit),31.1 ps,0 ps,7.4 ps,73 tracks over the derated capacity at global route and none short,0 router violations,8213.2 um2 cells and 15449.3 um2 macros
 compact-03-signed-off,spare clusters and GDS with whole sign-off and --record (commit 3cb0dcd),22.4 ps,0 ps,7.8 ps,73 tracks over the derated capacity at global route and none short,0 router violations,8267.3 um2 cells and 15449.3 um2 macros
 release-1.5,GDS of all seven databases and whole release sign-off of each by make signoff from a clean checkout beside the project (commit 5d37f5b),22.4 ps (derivative) and 17.8 ps (grade at 833 ps) and 16.7 ps (metal change and spare cells and recovered) and 17.6 ps (ECO) and 20.6 ps (frozen),0 ps,7.8 ps (derivative) and 8.2 ps (grade) and 7.3 ps (metal change and spare cells and recovered and ECO) and 6.8 ps (frozen),none short,0 router violations,8267.3 um2 (derivative) and 8283.0 um2 (grade) and 8623.4 um2 (metal change) cells and 15449.3 um2 macros
+counters-01-congestion,detailed route of the first counters layout stopped (1306 markers at the register pins),-,-,-,-,1306 router violations,-
+counters-01-sizing,counters layout with padding routed; new logic sized for ideal wires (placed -1416.8 ps),-1079.6 ps,-80156.6 ps,-,-,0 router violations,-
+counters-02-interval,resize stage and anchors; interval compare and clock leaves in five steps (flow timing),5.8 ps,0 ps,7.4 ps,-,0 router violations,-

@@ -147,7 +147,7 @@ vt-share: scripts/vt_share.tcl
 # Power of each database at SS, TT and FF with the workload's activity from that database's
 # last sign-off run, which must be in place. The memories' typical view serves every corner.
 POWER_OUT = $(BUILD)/power
-POWER_DATABASES = frozen eco lp spare metal
+POWER_DATABASES = frozen eco lp spare metal counters
 POWER_RUN = $(PNR) -no_init -threads 2 -exit
 power_signoff = $(SIGNOFF_OUT)/$(1)/activity/activity.tcl $(SIGNOFF_OUT)/$(1)/report.json
 POWER_frozen = $(FLOW_RESULTS)/6_final.odb $(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/rcx_patterns.rules \
@@ -160,6 +160,8 @@ POWER_spare = $(SPARE_RESULTS)/6_final.odb $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_p
 	$(call power_signoff,$(TOP)_spare)
 POWER_metal = $(METAL_RESULTS)/6_final.odb $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules \
 	$(call power_signoff,$(TOP)_metal)
+POWER_counters = $(COUNTERS_LAYOUT_RESULTS)/6_final.odb $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules \
+	$(call power_signoff,$(TOP)_counters)
 
 power-corners: scripts/power_corners.py scripts/power_corners.tcl | flow-tool
 	@python3 scripts/power_corners.py --pnr '$(POWER_RUN)' --tcl scripts/power_corners.tcl --sdc constraints/func.sdc \

@@ -143,8 +143,8 @@ foreach clock $::env(CHECK_CLOCKS) {
     $macros [llength $tree_pins] $worst $over $worst_pin]
 }
 
-# Registers joined to a leaf late, by a metal change, arrive with the leaf's other registers,
-# within the margin.
+# Registers joined to a leaf late, by a metal change or beside a leaf on a buffer of their own,
+# arrive with the leaf's other registers, within the margin.
 if { [info exists ::env(CHECK_WATCH)] } {
   foreach name $::env(CHECK_WATCH) {
     set pin [get_pins -quiet $name/CLK]
@@ -154,12 +154,25 @@ if { [info exists ::env(CHECK_WATCH)] } {
       continue
     }
     set own [get_property $pin arrival_max_rise]
-    set neighbours {}
-    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-      set master [get_property [get_cells -of_objects $other] ref_name]
-      if { $other ne $pin && [get_property $other direction] eq "input" && [regexp {^(SDF|DFF)} $master] } {
-        lappend neighbours [get_property $other arrival_max_rise]
+    set net [get_nets -of_objects $pin]
+
+    # a register alone on a buffer of its own is held to the registers of the net that feeds it
+    for { set level 0 } { $level < 2 } { incr level } {
+      set neighbours {}
+      set driver {}
+      foreach other [get_pins -of_objects $net] {
+        set master [get_property [get_cells -of_objects $other] ref_name]
+        if { $other ne $pin && [get_property $other direction] eq "input" && [regexp {^(SDF|DFF)} $master] } {
+          lappend neighbours [get_property $other arrival_max_rise]
+        }
+        if { [get_property $other direction] eq "output" && [regexp {^BUF} $master] } {
+          set driver [get_cells -of_objects $other]
+        }
       }
+      if { [llength $neighbours] > 0 || $driver eq "" } {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
     }
     if { ![number $own] || [llength $neighbours] == 0 } {
       puts "$::env(CHECK_MODE) $::env(CHECK_CORNER): no arrival at $name or at registers beside it"
@@ -173,7 +186,7 @@ if { [info exists ::env(CHECK_WATCH)] } {
     set verdict [expr { $own >= $low - $margin && $own <= $high + $margin ? "within" : "outside" }]
     puts [format "watch %-6s %-6s %s %.1f ps, %d registers on %s %.1f to %.1f ps, slew %.1f ps, %s" \
       $::env(CHECK_MODE) $::env(CHECK_CORNER) $name $own [llength $neighbours] \
-      [get_full_name [get_nets -of_objects $pin]] $low $high [get_property $pin slew_max] $verdict]
+      [get_full_name $net] $low $high [get_property $pin slew_max] $verdict]
     if { $verdict eq "outside" } {
       set failed 1
     }

@@ -3,7 +3,7 @@ VIEWS_RUN = $(PNR) -no_init -threads $(VIEWS_THREADS) -exit
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views_corner_libs = $(CORNER_LIBS_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)))
 
-.PHONY: eco-views lp-views spare-views metal-views check-views check-views-faults
+.PHONY: eco-views lp-views spare-views metal-views counters-views check-views check-views-faults
 
 # Hand-off views of a database that follows the kit update, at the updated layer RC and
 # extraction rules: $(1) the database's results, $(2) the views, $(3) a copy of the database.
@@ -45,6 +45,7 @@ ECO_VIEWS = $(FLOW_BUILD)/views_eco
 LP_VIEWS = $(FLOW_BUILD)/views_lp
 SPARE_VIEWS = $(FLOW_BUILD)/views_spare
 METAL_VIEWS = $(FLOW_BUILD)/views_metal
+COUNTERS_VIEWS = $(FLOW_BUILD)/views_counters
 
 eco-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
 	$(call write_updated_views,$(ECO_RESULTS),$(ECO_VIEWS),$(abspath $(ECO_BUILD))/views_source)
@@ -57,6 +58,9 @@ spare-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | fl
 
 metal-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
 	$(call write_updated_views,$(METAL_RESULTS),$(METAL_VIEWS),$(abspath $(METAL_BUILD))/views_source)
+
+counters-views: flow/views.tcl flow/sdc_view.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) | flow-tool
+	$(call write_updated_views,$(COUNTERS_LAYOUT_RESULTS),$(COUNTERS_VIEWS),$(abspath $(COUNTERS_BUILD))/views_source)
 
 # reading the views back
 VIEWS_DIR ?= $(FLOW_VIEWS)
