@@ -1,0 +1,85 @@
+Counters 03: the patch with proofs, port buffers, and the first whole sign-off run
+==================================================================================
+
+Counters 02's flow with four changes, rebuilt by ``make counters`` from the committed files and
+taken through a whole sign-off run (``signoff run`` on ``signoff/cdef_search_counters.toml``,
+8 jobs, without the release faults) and the own checks.
+
+- The derivation proves each start net that it reuses. Without the proofs, on the database
+  of Counters 02, sign-off's RTL comparison found 14 registers whose next state differed from
+  the RTL, all of them RES_STALL bits: a start net that was 0 in every random pattern stood in
+  for the count's compare with all ones. The patch is now 1,004 cells, with 18 start nets
+  reused after a proof.
+- An output port keeps its output buffer, whose input moves to the new logic, in place of the
+  port itself (sign-off's electrical check had found the 32 ``axil_rdata`` ports driven by logic
+  with no buffer between). Only 11 start cells are removed.
+- A leaf of the scan enable's tree takes at most four new enable pins. With the leaves filled
+  to 45 loads, 31 start flops' scan enables read 331.4 ps of slew at SS, over the 320 ps limit.
+- The routed repair aims at +6 ps on the flow's extraction, the hand-off's own worst, and may
+  size start logic on paths that miss.
+
+Layout
+------
+
+.. code-block:: text
+
+   insert: 32 endpoints moved (32 through the output buffer of their port), 11 cells removed
+   route: 0 nets without wires, 0 wiring faults, 0 router violations
+   figures: cells added: 1001 patch cells, 5 tap buffers, 24 spare cells, 31 clock buffers, 597 buffers before routing, 275 repair cells
+   figures: start cells removed 11, moved 189, resized 369, turned 6
+   figures: start nets routed anew 2844, removed 4, new nets 1906
+   counters func SS setup: worst 6.2 ps, total 0.0 ps, 0 of 22289 ends fail
+   counters func FF hold: worst 7.4 ps, total 0.0 ps, 0 of 22289 ends fail
+
+Final DEF ``17ec9eac``. ``check-counters`` passed every check: the die, rows and 465 pins, the 12
+macros in place, 524 of the 64,945 start standard cells changed (0.81%, limit 2%), 81 free
+complete spare clusters (79 in the start) with their ties, and every standard cell within
+18.60 um of one.
+
+============================  =======  ========
+Changed instances             Cells    Of start
+============================  =======  ========
+Start cells moved             189      0.29%
+Start cells removed           11       0.02%
+Start cells resized           369      0.57%
+Start cells turned            6        0.01%
+Cells added by the patch      1,001    1.54%
+Spare cells added             24       0.04%
+Cells added by the layout     908      1.40%
+Changed-instance share        2,457    3.78%
+============================  =======  ========
+
+The masks of M2 to M7 and V1 to V6 change (``make counters-layers``). V7, M8, V8 and M9, the
+power grid above the signal layers, keep every shape, which sign-off's frozen check also holds.
+
+Own checks
+----------
+
+The scan chains hold 1,295 to 1,301 flops (chain 7 with the 33 register-clock flops and the
+lockup latch) and all eight shift clean. SLVT is 9.68% of 66,867 standard cells, no cell is
+banned, the four-state reset check, the extra bench (3,066 checks), the proofs and the
+top-of-range bench pass.
+
+The clock check found the slew within 60 ps at every corner and mode (54.8 ps at SS, at the
+memory ``u_dbk_a2`` as on the hand-off), but its watch of the new registers failed: those that
+hang in groups on a buffer beside a leaf arrive 30 to 37 ps after that leaf's registers, over the
+10 ps margin (``clear_seen`` 388.4 ps against 347.0 to 351.5 ps on ``clknet_leaf_31_clk`` at SS).
+
+The equivalence check of the final netlist against the counters copy (``counters-equiv-final``)
+ended undecided after 2,345 s: the hand-off's registers, which another synthesis named, found no
+partner in the counters copy's synthesis hints, and 8,086 of the golden's registers stayed
+unknown. It is listed as open.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk: 0.055496 ns (at most 0.04545), u_counters.dbk_wait[3]$_SDFFE_PP0P_/CLK at 0.4047, mean 0.3492; 72 of 874 port registers over
+
+The port skew is the same cause as the clock watch. Almost every new register takes a port
+(the stream valids, ``res_ready``, the read address), and sign-off holds port registers within
+45.45 ps of the mean arrival. Two trials did not cure it: leaves filled with up to 12 new pins
+within 30 um broke the 60 ps slew limit at 65.8 ps on the estimates, and buffers hung on the net
+above the leaf, one per net, read 86.0 ps at a leaf buffer's input on the routed database.
