@@ -74,7 +74,8 @@ signoff-counters: counters counters-checks
 # memory moved, a complete spare cluster removed and not put back, more start cells moved than
 # the limit, and a new flop left off its chain.
 COUNTERS_FAULT_RUN = python3 tests/own/counters_faults.py --def $(COUNTERS_LAYOUT_RESULTS)/6_final.def
-COUNTERS_UNCHAINED = $(firstword $(COUNTERS_LAYOUT_FLOPS))
+COUNTERS_UNCHAINED = $(shell awk -F'\t' '$$3 == "flop" { name = $$1; gsub(/\[/, "\\[", name); \
+	gsub(/\]/, "\\]", name); print name; exit }' $(COUNTERS_LAYOUT_RESULTS)/counters_4_cells.tsv 2>/dev/null)
 
 .PHONY: fault-counters-macro fault-counters-cluster fault-counters-cells fault-counters-unchained
 

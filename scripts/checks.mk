@@ -54,7 +54,8 @@ $(CHECKS)/layout.v $(CHECKS)/chains.f &: $(CHECKS)/layout.source $(SCAN_DESIGN) 
 	@CHECK_DESIGN=$(SCAN_DESIGN) CHECK_NETLIST=$(CHECKS)/layout.v CHECK_EXPECTATIONS=$(CHECKS)/chains.f \
 		CHECK_STITCH_LOG=$(SCAN_STITCH_LOG) CHECK_CHAINS=8 $(if $(SCAN_JOINED),CHECK_JOINED='$(SCAN_JOINED)') \
 		$(CHECK_PNR) scripts/scan_chains.tcl > $(CHECKS)/chains.log 2>&1 \
-		|| { tail -20 $(CHECKS)/chains.log; exit 1; }
+		|| { grep -E '^chains?( [0-9]+)?: .*(on no chain|on none|cells traced|not in the stitch)' $(CHECKS)/chains.log; \
+		     tail -5 $(CHECKS)/chains.log; exit 1; }
 	@grep '^chain' $(CHECKS)/chains.log
 
 # a copy with one chain cut short, on which scan-shift must fail
