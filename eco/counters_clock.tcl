@@ -248,6 +248,28 @@ dict for {net gate} $gate_nets {
 # drives the long wire. A group of a few takes the small buffer.
 set report [open $::env(COUNTERS_REPORTS)/counters_4_clock.txt w]
 puts $report "cell\tpin_net\tdistance_um"
+# clock arrival at each leaf's driver on placement estimates, before any change
+read_sdc $::env(COUNTERS_SDC)
+source $::env(COUNTERS_RC)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach clock {clk reg_clk} {
+  foreach leaf [clock_leaves $clock] {
+    set driver [net_driver [lindex $leaf 0]]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+    set arrival [expr { [llength $pin] == 1 ? [get_property $pin arrival_max_rise] : "" }]
+    if { [string is double -strict $arrival] } {
+      dict set leaf_arrivals [[lindex $leaf 0] getName] $arrival
+    }
+  }
+}
+puts "clock: arrivals at [dict size $leaf_arrivals] leaves"
+
 set on_leaves 0
 set on_buffers 0
 dict for {clock pins} $hung {
@@ -305,6 +327,7 @@ dict for {clock pins} $hung {
     foreach group [split_pins $left $fill $reach] {
       set centre [mean_place [lmap pin $group { iterm_place $pin }]]
       set best ""
+      set early ""
       foreach leaf $leaves {
         set net [lindex $leaf 0]
         if { [dict get $room [$net getName]] <= 0 } {
@@ -315,7 +338,20 @@ dict for {clock pins} $hung {
           if { $best eq "" || $distance < [lindex $best 0] } {
             set best [list $distance $net [iterm_place $sink]]
           }
+          if { $distance <= 2 * $reach && [dict exists $leaf_arrivals [$net getName]] } {
+            set arrival [dict get $leaf_arrivals [$net getName]]
+            if { $early eq "" || $arrival < [lindex $early 3] } {
+              set early [list $distance $net [iterm_place $sink] $arrival]
+            }
+          }
         }
+      }
+
+      # The buffer's delay comes on top of its leaf's arrival, so the earliest leaf within twice
+      # the reach takes it, which keeps the new registers near the mean arrival that the port
+      # skew limit counts from.
+      if { $early ne "" } {
+        set best [lrange $early 0 2]
       }
       if { $best eq "" } {
         error "no leaf of $clock has room for a buffer"
@@ -338,10 +374,6 @@ close $report
 puts "clock: $on_leaves clock pins on leaves, $on_buffers on [llength $buffers] new buffers, $gated behind new clock gates"
 
 # Gates whose output is slow at SS take the next drive of their family, up to the aim.
-read_sdc $::env(COUNTERS_SDC)
-source $::env(COUNTERS_RC)
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 proc net_slew { net } {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets [string map {\\ {}} [$net getName]]]] {

@@ -37,3 +37,4 @@ counters-01-congestion,detailed route of the first counters layout stopped (1306
 counters-01-sizing,counters layout with padding routed; new logic sized for ideal wires (placed -1416.8 ps),-1079.6 ps,-80156.6 ps,-,-,0 router violations,-
 counters-02-interval,resize stage and anchors; interval compare and clock leaves in five steps (flow timing),5.8 ps,0 ps,7.4 ps,-,0 router violations,-
 counters-03-first-signoff,patch with proofs and port buffers; whole sign-off run (clocks failed: port skew 55.5 ps against 45.45 ps),6.2 ps (flow timing),0 ps,7.4 ps (flow timing),-,0 router violations,-
+counters-04-early-leaf,overflow clock buffers on the earliest leaf in reach; clocks group only (port skew 51.1 ps against 45.45 ps),6.0 ps (flow timing),0 ps,7.4 ps (flow timing),-,0 router violations,-
