@@ -73,10 +73,27 @@ unknown. It is listed as open.
 Sign-off
 --------
 
+The whole run, on 8 jobs beside the own checks, had run 75 minutes with only the equivalence
+check left when this record was written. Every check that had ended passed but clocks:
+
 .. code-block:: text
 
    FAIL  clocks       14 of 16 items passed
            fail port_skew/func/SS/clk: 0.055496 ns (at most 0.04545), u_counters.dbk_wait[3]$_SDFFE_PP0P_/CLK at 0.4047, mean 0.3492; 72 of 874 port registers over
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 232 of 32875 compare points rest on 20000 random cycles (u_dir.s2_fifth_sum[14], ...)
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  frozen       9 of 9 items passed
+
+The others that passed are lock, design, placement, grid, size, structure, electrical,
+parasitics, slack, corners, lvs, macros, exceptions, constrained, sdc, crossings, power and
+routing. Three of the mutants fell in the counters' logic (``interval_armed`` and ``clear_seen``
+inverted, the CNT_CTRL address compare inverted) and all three were caught.
 
 The port skew is the same cause as the clock watch. Almost every new register takes a port
 (the stream valids, ``res_ready``, the read address), and sign-off holds port registers within
