@@ -65,6 +65,10 @@ memory ``u_dbk_a2`` as on the hand-off), but its watch of the new registers fail
 hang in groups on a buffer beside a leaf arrive 30 to 37 ps after that leaf's registers, over the
 10 ps margin (``clear_seen`` 388.4 ps against 347.0 to 351.5 ps on ``clknet_leaf_31_clk`` at SS).
 
+The hand-off views of this database (``make counters-views``: LEF, Liberty and SPEF at SS, TT
+and FF, SDC of both modes, netlist, DEF and GDS) were written and read back by ``make check-views
+VIEWS_DIR=build/flow/views_counters``, which passed every item.
+
 The equivalence check of the final netlist against the counters copy (``counters-equiv-final``)
 ended undecided after 2,345 s: the hand-off's registers, which another synthesis named, found no
 partner in the counters copy's synthesis hints, and 8,086 of the golden's registers stayed
