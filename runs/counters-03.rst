@@ -77,8 +77,17 @@ unknown. It is listed as open.
 Sign-off
 --------
 
-The whole run, on 8 jobs beside the own checks, had run 75 minutes with only the equivalence
-check left when this record was written. Every check that had ended passed but clocks:
+The whole run took 96 minutes on 8 jobs beside the own checks and ended in SIGNOFF FAIL on
+three checks: clocks, equiv and record (no figures recorded yet). Its figures:
+
+.. code-block:: text
+
+   figures: bench_sb_cycles=11310 synth_cells=51502 die_area_um2=53776 core_area_um2=51735 cell_area_um2=8859.3 wire_length_um=5.1255e+05 power_mw=99.322 period_ns=0.909 setup_slack_ns=0.016864 hold_slack_ns=0.00726 timed_endpoints=44578 exceptions=2 excepted_endpoints=0 cells_start_changed=569
+   SIGNOFF FAIL cdef_search_counters (not signed off): 27 passed; failed: equiv, clocks, record; not applicable: antenna, rebuilt, levels, faults
+
+Setup at SS is +16.9 ps and hold at FF +7.3 ps, over the +15 and +5 ps targets, and sign-off
+counts 569 start cells changed against the goal's 1,298.
+
 
 .. code-block:: text
 
@@ -98,6 +107,20 @@ The others that passed are lock, design, placement, grid, size, structure, elect
 parasitics, slack, corners, lvs, macros, exceptions, constrained, sdc, crossings, power and
 routing. Three of the mutants fell in the counters' logic (``interval_armed`` and ``clear_seen``
 inverted, the CNT_CTRL address compare inverted) and all three were caught.
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed
+           fail registers: 8890 of 9860 registers' next states differ from the synthesised netlist: u_sched.band[0], ...
+           note: 540 registers of the final netlist have no partner: scan_lockup_latch, spare_34_sdfh, u_accum.column[0][0], ...
+
+The equivalence check pairs the final netlist's registers with the counters copy's synthesis by
+name. That synthesis, without xp33 cells, gave 980 registers another type suffix than the
+hand-off's own synthesis did (``u_accum.column[0][0]$_SDFFE_PP0P_`` against ``$_DFFE_PP_``), and
+the final netlist keeps the hand-off's, so 540 registers found no partner and the differences
+followed from them. The RTL comparison of the same final netlist passed. The next step is to give
+the counters netlist the hand-off's register names where both have the register, a rename that
+the counters netlist's own equivalence check then covers.
 
 The port skew is the same cause as the clock watch. Almost every new register takes a port
 (the stream valids, ``res_ready``, the read address), and sign-off holds port registers within
