@@ -21,8 +21,8 @@ set_propagated_clock [all_clocks]
 
 # The kit-update ECO's repair round, with two more holds. Repair gives each input on a tie
 # net a tie cell of its own, which would undo the spare clusters' ties, so tie cells and
-# their nets are kept. And every placed cell is locked, the clock tree among them, so that
-# the legalization of repair cells moves no other cell.
+# their nets are kept. And every placed cell that repair may not size is locked, the clock
+# tree among them, so that the legalization of repair cells moves no other cell.
 set kept 0
 foreach inst [$block getInsts] {
   if { [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] } {
@@ -56,17 +56,17 @@ foreach inst [$block getInsts] {
   if { [dict exists $free [$inst getName]] } {
     continue
   }
-  set master_name [[$inst getMaster] getName]
   if { [is_physical [$inst getMaster]] } {
     continue
   }
+  set master_name [[$inst getMaster] getName]
   if { $::env(COUNTERS_REPAIR_START) && ![string match spare_* [$inst getName]]
        && ![regexp {^(BUF|INV|CKBUF|ICG|TIE|DFF|SDF|DHL|DLL|fakeram)} $master_name]
        && ![string match clkbuf* [$inst getName]] } {
     incr start_free
     continue
   }
-  if { [$inst getPlacementStatus] eq "PLACED" && ![is_physical [$inst getMaster]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
     lappend locked $inst
     $inst setPlacementStatus LOCKED
   }

@@ -1,7 +1,5 @@
 read_db $::env(SPARES_START)
 source $::env(COUNTERS_SCRIPTS)/counters_common.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # cluster mix
 set mix {}
@@ -46,16 +44,6 @@ if { [dict size $members] == 0 } {
   error "no spare cluster in $::env(SPARES_START)"
 }
 set last [tcl::mathfunc::max {*}[dict keys $members]]
-
-# fill gives way, and goes back once the change is routed
-set fill 0
-foreach inst [$block getInsts] {
-  if { [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
-    odb::dbInst_destroy $inst
-    incr fill
-  }
-}
-puts "spares: $fill fill cells removed"
 
 # Each used cluster gets a whole new one, started at its centre and legalized into the free
 # sites nearest it with every other cell held.
