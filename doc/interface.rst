@@ -265,16 +265,20 @@ Address            Register      Bits     Field                                 
 0x004              CTRL          0        enable                                       RW      0
 \                                1        commit, set by writing 1, cleared by the     W1S     0
                                           core's copy
-0x008              STATUS        0        busy, the core is working on a superblock    RO      0
+0x008              STATUS        0        busy, 1 from the take of a full set for      RO      0
+                                          scoring until its totals pass to the
+                                          result stream
 \                                1        wait_commit, set by a core reset and         RO      1
                                           cleared by the next copy
 \                                2        commit, as CTRL[1]                           RO      0
 0x00C              ERROR         0        Deblocked beat count error                   W1C     0
 \                                1        Source beat count error                      W1C     0
 \                                2        Realignment drop                             W1C     0
-0x010              COUNT         15:0     Superblocks scored, wraps                    RO      0
+0x010              COUNT         15:0     Superblocks scored, each counted as busy     RO      0
+                                          falls, wraps
 \                                31:16    Superblocks dropped while waiting for a      RO      0
-                                          commit, wraps
+                                          commit, each counted as its set is taken,
+                                          wraps
 0x020              DAMPING       2:0      Damping D, clamped to 3 to 6                 RWP     3
 0x024              REFINE        2:0      Refinement passes, clamped to 0 to 4         RWP     0
 0x028              QBAND         7:0      qthr0                                        RWP     0
@@ -313,7 +317,9 @@ These rules apply to every access:
   both its address and its data have been accepted, in either order or
   together. A read returns the register value at the edge that accepts its
   address.
-- At most one write and one read are in progress at a time.
+- The register file accepts the next write address and data after the
+  previous write response has been taken, and the next read address after the
+  previous read data have been taken.
 - Each byte whose strobe bit is set is written, and the others keep their
   value. Clamping applies to the field after the merge.
 - A write to an RWP register while commit is 1 is answered SLVERR and changes
@@ -416,11 +422,14 @@ A pixel beat where a descriptor was due           The stream drops beats until t
 A descriptor beat with last set                   The stream drops beats until the next descriptor
 ================================================  =================================================
 
+Pixel beats dropped this way set no further error.
+
 Both streams load the same buffer set. When both parts of the set are complete
 and their sequence numbers are equal, the set is full. When they differ, the
 part with the lower sequence number is discarded, and its stream loads its next
 superblock into the same set, which sets ERROR[2]. Sequence number a is lower
-than b when (a - b) mod 2^16 is at least 2^15.
+than b when (a - b) mod 2^16 is at least 2^15. When they differ by exactly
+2^15, the deblocked part is discarded.
 
 
 Performance counters

@@ -213,8 +213,8 @@ throughout::
    cost[d] = 105 * sum over j = 0..4 of partial[d][3+j]^2
              + sum over j = 0..2 of (partial[d][j]^2 + partial[d][10-j]^2) * Div_Table[2j+2]
                                                           (d = 1, 3, 5, 7)
-   best_dir = the first d (0..7) whose cost is strictly larger than best_cost,
-              starting from best_cost = 0, so an all-zero block gives 0
+   best_dir = the first d (0..7) of largest cost, and best_cost = cost[best_dir],
+              so an all-zero block gives 0
    var = (best_cost - cost[(best_dir + 4) & 7]) >> 10
 
 Costs need 37 bits unsigned, and var fits in 27 bits. Each block stores its
@@ -285,7 +285,7 @@ Refinement runs up to refine_passes passes (0 to 4). Each pass looks at the
 neighbours of the current best luma pair in this order: (pri - 1, sec) when
 pri > 0, (pri + 1, sec) when pri < 15, (pri, sec - 1) when sec > 0, and
 (pri, sec + 1) when sec < 3. A neighbour equal to a pair already scored in this
-superblock (grid or earlier refinement) is skipped. The first remaining
+superblock (luma grid or earlier refinement) is skipped. The first remaining
 neighbour is scored for its superblock total only, and it becomes the best pair
 when its total is strictly lower. Refinement ends early when no neighbour
 remains. NR is the number of passes scored.
