@@ -82,6 +82,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DEPS)
 -include scripts/faults.mk
 -include fast/fast.mk
 -include compact/compact.mk
+-include eco/error_clear.mk
 -include tb/extra/extra.mk
 
 # the layout flow names the synthesized netlist by its full path
@@ -140,13 +141,15 @@ ci:
 
 # Every level from a clean checkout to GDS: the frozen design, its kit-update ECO, the leakage
 # recovery on that, the spare cells on the recovered database, the metal change on those, the
-# counters change on the metal change's, the 1.2 GHz grade and the compact derivative, each with
-# its own checks and its whole sign-off run; then the power of all eight at every corner with
-# the activity of those runs, the recovery's leakage target, and the hand-off views of each,
-# read back. The steps go on when
-# one fails, and the target fails if any step did.
+# counters change on the metal change's, the 1.2 GHz grade and the compact derivative, and the
+# error clear change on the metal change's, the grade's and the derivative's databases, each
+# with its own checks and its whole sign-off run; then the power of all eleven at every corner
+# with the activity of those runs, the recovery's leakage target, and the hand-off views of
+# each, read back. The steps go on when one fails, and the target fails if any step did.
 signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks metal metal-synth metal-checks \
-		counters counters-checks fast-spare fast-checks compact-spare compact-checks
+		counters counters-checks fast-spare fast-checks compact-spare compact-checks \
+		error-clear error-clear-checks fast-error-clear fast-error-clear-checks compact-error-clear \
+		compact-error-clear-checks
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
@@ -156,14 +159,19 @@ signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks
 	$(SIGNOFF) run $(COUNTERS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_counters || status=1; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_fast || status=1; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_compact || status=1; \
-	$(MAKE) --no-print-directory power-corners fast-power-corners compact-power-corners || status=1; \
+	for config in $(TOP)_error_clear $(TOP)_fast_error_clear $(TOP)_compact_error_clear; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory power-corners fast-power-corners compact-power-corners error-clear-power-corners \
+		|| status=1; \
 	$(MAKE) --no-print-directory lp-targets || status=1; \
 	$(MAKE) --no-print-directory views eco-views lp-views spare-views metal-views counters-views fast-views compact-views \
-		|| status=1; \
+		error-clear-views fast-error-clear-views compact-error-clear-views || status=1; \
 	for views in $(FLOW_VIEWS) $(FLOW_VIEWS)_eco $(FLOW_VIEWS)_lp $(FLOW_VIEWS)_spare $(FLOW_VIEWS)_metal $(FLOW_VIEWS)_counters; do \
 	  $(MAKE) --no-print-directory check-views VIEWS_DIR=$$views || status=1; \
 	done; \
-	$(MAKE) --no-print-directory fast-check-views compact-check-views || status=1; \
+	$(MAKE) --no-print-directory fast-check-views compact-check-views error-clear-check-views \
+		fast-error-clear-check-views compact-error-clear-check-views || status=1; \
 	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V

@@ -1,0 +1,89 @@
+{
+  "top": "cdef_search",
+  "files": [
+    "build/compact/error_clear/src/rtl/cdef_pkg.sv",
+    "build/compact/error_clear/src/rtl/axil_regfile.sv",
+    "build/compact/error_clear/src/rtl/candidate_sched.sv",
+    "build/compact/error_clear/src/rtl/cdef_search.sv",
+    "build/compact/error_clear/src/rtl/clock_gate.sv",
+    "build/compact/error_clear/src/rtl/direction_search.sv",
+    "build/compact/error_clear/src/rtl/error_accum.sv",
+    "build/compact/error_clear/src/rtl/filter_lane.sv",
+    "build/compact/error_clear/src/rtl/pixel_writer.sv",
+    "build/compact/error_clear/src/rtl/result_stream.sv",
+    "build/compact/error_clear/src/rtl/sram_256x128.sv",
+    "build/compact/error_clear/src/rtl/sram_256x64.sv",
+    "build/compact/error_clear/src/rtl/window_reader.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "cdef_search_tb",
+    "files": [
+      "build/compact/error_clear/src/model/cdef_model_pkg.sv",
+      "build/compact/error_clear/src/tb/cdef_search_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=frame_edges",
+      "+test=qbands",
+      "+test=clamp_centre",
+      "+test=registers",
+      "+test=commit",
+      "+test=stream_errors",
+      "+test=error_clear",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/compact/error_clear/src/model/cdef_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "compact/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
