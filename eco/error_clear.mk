@@ -7,7 +7,7 @@
 ERROR_CLEAR_BUILD = $(BUILD)/error_clear
 ERROR_CLEAR_SOURCES = $(ERROR_CLEAR_BUILD)/src
 ERROR_CLEAR_SYNTH = $(ERROR_CLEAR_BUILD)/synth
-ERROR_CLEAR_PATCHES = eco/error_clear/rtl.patch $(wildcard eco/error_clear/tb.patch)
+ERROR_CLEAR_PATCHES = eco/error_clear/rtl.patch eco/error_clear/tb.patch
 ERROR_CLEAR_RTL_FILES = $(addprefix $(ERROR_CLEAR_SOURCES)/rtl/,$(notdir $(RTL_FILES)))
 ERROR_CLEAR_ORIGINALS = $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv tb/*.svh) $(METAL_PATCHES)
 
@@ -252,7 +252,9 @@ error-clear-check-faults: eco/check_metal.py eco/check_spare.py eco/def_reader.p
 # copy's synthesis against its RTL, and the frozen design's clock, threshold, scan and reset
 # checks on this database at the updated extraction.
 ERROR_CLEAR_CHECKS = $(ERROR_CLEAR_BUILD)/checks
-ERROR_CLEAR_FLOPS = $(shell awk -F'\t' '$$4 == "sdfh" { print $$2 }' $(ERROR_CLEAR_RESULTS)/clear_cells.tsv 2>/dev/null)
+# the flops that the change and any metal change before it put into the chains
+ERROR_CLEAR_FLOPS = $(shell awk -F'\t' '$$4 == "sdfh" { print $$2 }' $(ERROR_CLEAR_EARLIER_CELLS) \
+	$(ERROR_CLEAR_RESULTS)/clear_cells.tsv 2>/dev/null)
 ERROR_CLEAR_CHECK_VARIABLES = CHECKS=$(ERROR_CLEAR_CHECKS) CLOCK_DESIGN=$(ERROR_CLEAR_RESULTS)/6_final.odb \
 	VT_DESIGN=$(ERROR_CLEAR_RESULTS)/6_final.odb SCAN_DESIGN=$(ERROR_CLEAR_RESULTS)/6_final.odb \
 	RESET_X_NETLIST=$(ERROR_CLEAR_RESULTS)/6_final.v RESET_X_RTL='$(ERROR_CLEAR_RTL_FILES)' \
@@ -367,3 +369,62 @@ signoff-error-clear-all:
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
+
+# The bench on the error clear copy, built as sign-off builds it but without optimization, which
+# builds in about a minute where the optimized build takes twenty. Bad copies show that the
+# bench fails on the RTL without the mend and on a refinement turnaround one cycle over six,
+# and passes at six.
+ERROR_CLEAR_BENCH = $(ERROR_CLEAR_BUILD)/bench
+ERROR_CLEAR_BENCH_FLAGS = --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+ERROR_CLEAR_BENCH_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ERROR_CLEAR_BENCH_FILES = $(addprefix rtl/,$(notdir $(RTL_FILES))) model/cdef_model_pkg.sv tb/cdef_search_tb.sv
+
+# $(1) the copy's folder, $(2) the run's name, $(3) its plusargs, $(4) pass or fail, $(5) the line
+# that a failing run must print
+define error_clear_bench
+	@mkdir -p $(ERROR_CLEAR_BENCH)/$(2)
+	@cd $(1) && $(VERILATOR) $(ERROR_CLEAR_BENCH_FLAGS) -Itb --Mdir $(CURDIR)/$(ERROR_CLEAR_BENCH)/$(2)/obj \
+		--top-module cdef_search_tb -o bench $(CURDIR)/tb/extra/memories.sv $(ERROR_CLEAR_BENCH_FILES) \
+		$(ERROR_CLEAR_BENCH_CELLS) > $(CURDIR)/$(ERROR_CLEAR_BENCH)/$(2)/build.log 2>&1 \
+		|| { grep %Error $(ERROR_CLEAR_BENCH)/$(2)/build.log | head; echo "$(2): the bench was not built"; exit 1; }
+	@timeout 300 $(ERROR_CLEAR_BENCH)/$(2)/obj/bench $(3) > $(ERROR_CLEAR_BENCH)/$(2)/run.log 2>&1; status=$$?; \
+	if [ "$(4)" = pass ]; then \
+	  if [ $$status -eq 0 ] && tail -5 $(ERROR_CLEAR_BENCH)/$(2)/run.log | grep -q '^BENCH PASS'; then \
+	    echo "$(2): BENCH PASS, as it must"; \
+	  else tail -5 $(ERROR_CLEAR_BENCH)/$(2)/run.log; echo "$(2): the bench did not pass"; exit 1; fi; \
+	else \
+	  if [ $$status -ne 0 ] && grep -q '$(5)' $(ERROR_CLEAR_BENCH)/$(2)/run.log; then \
+	    grep -m3 '$(5)' $(ERROR_CLEAR_BENCH)/$(2)/run.log; echo "$(2): the bench failed, as it must"; \
+	  else tail -5 $(ERROR_CLEAR_BENCH)/$(2)/run.log; echo "$(2): the bench did not fail with '$(5)'"; exit 1; fi; \
+	fi
+endef
+
+.PHONY: error-clear-bench error-clear-bench-faults
+
+error-clear-bench: $(ERROR_CLEAR_SOURCES)/patched
+	$(call error_clear_bench,$(ERROR_CLEAR_SOURCES),error_clear,+test=error_clear,pass)
+	$(call error_clear_bench,$(ERROR_CLEAR_SOURCES),workload,+test=workload,pass)
+
+# the copy without the RTL mend, and copies whose refinement pick waits two and three cycles more
+ERROR_CLEAR_FAULT_SOURCES = $(ERROR_CLEAR_BUILD)/fault_src
+ERROR_CLEAR_PICK_WAIT = s/^  assign refine_issue = state == S_REFINE_PICK \&\& /  logic [2:0] pick_age;\n  always_ff @(posedge clk) pick_age <= state == S_REFINE_PICK ? pick_age + 3'd1 : 3'd0;\n  assign refine_issue = state == S_REFINE_PICK \&\& pick_age >= 3'dWAIT \&\& /
+
+error-clear-bench-faults: $(ERROR_CLEAR_SOURCES)/patched
+	rm -rf $(ERROR_CLEAR_FAULT_SOURCES)
+	mkdir -p $(ERROR_CLEAR_FAULT_SOURCES)/unmended/rtl $(ERROR_CLEAR_FAULT_SOURCES)/unmended/model \
+		$(ERROR_CLEAR_FAULT_SOURCES)/unmended/tb
+	cp rtl/*.sv $(ERROR_CLEAR_FAULT_SOURCES)/unmended/rtl/
+	cp model/*.sv $(ERROR_CLEAR_FAULT_SOURCES)/unmended/model/
+	cp tb/*.sv tb/*.svh $(ERROR_CLEAR_FAULT_SOURCES)/unmended/tb/
+	for patch in $(METAL_PATCHES) $(filter-out eco/error_clear/rtl.patch,$(ERROR_CLEAR_PATCHES)); do \
+		patch -s -p1 -d $(ERROR_CLEAR_FAULT_SOURCES)/unmended < $$patch || exit 1; done
+	! grep -q err_clear_seen $(ERROR_CLEAR_FAULT_SOURCES)/unmended/rtl/candidate_sched.sv
+	for wait in 2 3; do \
+		cp -r $(ERROR_CLEAR_SOURCES) $(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_$$wait; \
+		sed -i "$(subst WAIT,$$wait,$(ERROR_CLEAR_PICK_WAIT))" $(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_$$wait/rtl/candidate_sched.sv; \
+		grep -q "pick_age >= 3'd$$wait" $(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_$$wait/rtl/candidate_sched.sv || exit 1; \
+	done
+	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/unmended,unmended,+test=error_clear,fail,^BENCH FAIL error_clear: ERROR)
+	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_2,turnaround_6,+test=workload,pass)
+	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_3,turnaround_7,+test=workload,fail,first window read of the next refinement pass not within six cycles)

@@ -40,18 +40,18 @@
      else $error("best chroma total not selected in one cycle");
  
    // refinement turnaround
-+  // From the final total registered at E0, the next pass's first window read enable must be
-+  // registered by E6, so that it is sampled here at E7 at the latest.
++  // refine_done is sampled one edge after the final total is registered (E0). The next pass's
++  // first window read enable must be registered by E6, so that it is sampled here at E7.
    assert property (@(posedge clk) disable iff (!rst_n_q)
 -    $past(refine_done && rst_n_q, 6) && $past(rst_n_q, 5) && $past(rst_n_q, 4) && $past(rst_n_q, 3)
 -      && $past(rst_n_q, 2) && $past(rst_n_q, 1) |-> cmd_start || $past(cmd_start, 1) || $past(cmd_start, 2)
 -      || $past(cmd_start, 3) || $past(cmd_start, 4) || $past(cmd_start, 5)
 -      || (state != S_REFINE_PICK && state != S_REFINE_RUN))
 -    else $error("next refinement pass not started within six cycles");
-+    $past(refine_done && rst_n_q, 7) && $past(rst_n_q, 6) && $past(rst_n_q, 5) && $past(rst_n_q, 4)
-+      && $past(rst_n_q, 3) && $past(rst_n_q, 2) && $past(rst_n_q, 1) |-> window_read
-+      || $past(window_read, 1) || $past(window_read, 2) || $past(window_read, 3) || $past(window_read, 4)
-+      || $past(window_read, 5) || (state != S_REFINE_PICK && state != S_REFINE_RUN))
++    $past(refine_done && rst_n_q, 6) && $past(rst_n_q, 5) && $past(rst_n_q, 4) && $past(rst_n_q, 3)
++      && $past(rst_n_q, 2) && $past(rst_n_q, 1) |-> window_read || $past(window_read, 1)
++      || $past(window_read, 2) || $past(window_read, 3) || $past(window_read, 4) || $past(window_read, 5)
++      || (state != S_REFINE_PICK && state != S_REFINE_RUN))
 +    else $error("first window read of the next refinement pass not within six cycles");
  
  endmodule
