@@ -371,9 +371,9 @@ signoff-error-clear-all:
 	exit $$status
 
 # The bench on the error clear copy, built as sign-off builds it but without optimization, which
-# builds in about a minute where the optimized build takes twenty. Bad copies show that the
-# bench fails on the RTL without the mend and on a refinement turnaround one cycle over six,
-# and passes at six.
+# builds in about a minute where the optimized build takes twenty. The stream_errors run ends
+# with the ERROR clear cases. Bad copies show that the bench fails on the RTL without the mend
+# and on a refinement turnaround one cycle over six, and passes at six.
 ERROR_CLEAR_BENCH = $(ERROR_CLEAR_BUILD)/bench
 ERROR_CLEAR_BENCH_FLAGS = --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style -j 3 \
 	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
@@ -403,7 +403,7 @@ endef
 .PHONY: error-clear-bench error-clear-bench-faults
 
 error-clear-bench: $(ERROR_CLEAR_SOURCES)/patched
-	$(call error_clear_bench,$(ERROR_CLEAR_SOURCES),error_clear,+test=error_clear,pass)
+	$(call error_clear_bench,$(ERROR_CLEAR_SOURCES),stream_errors,+test=stream_errors,pass)
 	$(call error_clear_bench,$(ERROR_CLEAR_SOURCES),workload,+test=workload,pass)
 
 # the copy without the RTL mend, and copies whose refinement pick waits two and three cycles more
@@ -425,6 +425,6 @@ error-clear-bench-faults: $(ERROR_CLEAR_SOURCES)/patched
 		sed -i "$(subst WAIT,$$wait,$(ERROR_CLEAR_PICK_WAIT))" $(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_$$wait/rtl/candidate_sched.sv; \
 		grep -q "pick_age >= 3'd$$wait" $(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_$$wait/rtl/candidate_sched.sv || exit 1; \
 	done
-	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/unmended,unmended,+test=error_clear,fail,^BENCH FAIL error_clear: ERROR)
+	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/unmended,unmended,+test=stream_errors,fail,^BENCH FAIL stream_errors: ERROR)
 	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_2,turnaround_6,+test=workload,pass)
 	$(call error_clear_bench,$(ERROR_CLEAR_FAULT_SOURCES)/pick_wait_3,turnaround_7,+test=workload,fail,first window read of the next refinement pass not within six cycles)

@@ -59,7 +59,6 @@
       "+test=registers",
       "+test=commit",
       "+test=stream_errors",
-      "+test=error_clear",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2"

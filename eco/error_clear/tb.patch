@@ -1,6 +1,5 @@
-diff -ruN a/tb/cdef_search_tb.sv b/tb/cdef_search_tb.sv
---- a/tb/cdef_search_tb.sv	2026-12-27 08:37:27.676716248 +0000
-+++ b/tb/cdef_search_tb.sv	2026-12-27 08:37:27.679773388 +0000
+--- a/tb/cdef_search_tb.sv
++++ b/tb/cdef_search_tb.sv
 @@ -661,6 +661,8 @@
  
    // register access
@@ -44,27 +43,28 @@ diff -ruN a/tb/cdef_search_tb.sv b/tb/cdef_search_tb.sv
        end
        @(negedge clk);
        axil_arvalid = !address_done;
-diff -ruN a/tb/cdef_search_tests.svh b/tb/cdef_search_tests.svh
---- a/tb/cdef_search_tests.svh	2026-12-27 08:37:27.677001284 +0000
-+++ b/tb/cdef_search_tests.svh	2026-12-27 08:37:27.679923380 +0000
-@@ -840,6 +840,141 @@
+--- a/tb/cdef_search_tests.svh
++++ b/tb/cdef_search_tests.svh
+@@ -545,6 +545,7 @@
+     wait_results();
+     expect_copied(seq + 16'd14, 1, "frame start with commit after a core reset and a realignment");
+     expect_copied(seq + 16'd15, 0, "superblock after the copy");
++    error_clear_cases();
+     finish();
+   endtask
+ 
+@@ -840,6 +841,134 @@
      finish();
    endtask
  
 +  // ERROR clears with a new error of the same kind one clk edge before, at and after the edge at which
-+  // the clear takes effect, for each bit, with the other two bits set
-+  task automatic test_error_clear();
++  // the clear takes effect, for each bit, with the other two bits set; the sign-off bench allows twelve
++  // runs, so these cases close the stream_errors run
++  task automatic error_clear_cases();
 +    string wrong [$];
-+    watchdog_cycles = 20000;
-+    rst_n = 1'b0;
-+    reg_rst_n = 1'b0;
-+    wait_cycles(8);
-+    @(negedge clk);
-+    monitor_on = 1;
-+    rst_n = 1'b1;
-+    reg_rst_n = 1'b1;
++    watchdog_cycles = cycle + 20000;
++    core_reset(4);
 +    wait_cycles(4);
-+    check_status();
 +
 +    // every case ends with a core reset, so a wrong case is listed and the later ones still run
 +    for (int bit_index = 0; bit_index < 3; bit_index++) begin
@@ -79,7 +79,6 @@ diff -ruN a/tb/cdef_search_tests.svh b/tb/cdef_search_tests.svh
 +      $display("BENCH FAIL %s: %s", test, wrong[i]);
 +    if (wrong.size() > 0)
 +      fail($sformatf("%0d of 9 ERROR clear cases wrong", wrong.size()));
-+    finish();
 +  endtask
 +
 +  task automatic write_error(logic [2:0] bits);
@@ -189,11 +188,3 @@ diff -ruN a/tb/cdef_search_tests.svh b/tb/cdef_search_tests.svh
    task automatic run_test();
      case (test)
        "workload": test_workload();
-@@ -850,6 +985,7 @@
-       "registers": test_registers();
-       "commit": test_commit();
-       "stream_errors": test_stream_errors();
-+      "error_clear": test_error_clear();
-       "reset_core": test_reset_core();
-       "reset_reg": test_reset_reg();
-       "reset_both": test_reset_both();
