@@ -745,3 +745,54 @@ Rows PC1 to PC7 come from that reading.
      - The Clocks section names the read data register, and the counters
        section lists the three crossings.
      - Sign-off's crossing and timing checks of the counters database
+
+
+Error clear change
+------------------
+
+Rows EC1 to EC3 are faults of the released hand-off, each with its failing case. The grade and
+the derivative carry the same RTL and constraints and had the same faults. Each is mended in the
+error clear databases, and the earlier databases keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC1
+     - A write of 1 to ERROR[0] whose response becomes valid at ``reg_clk``
+       edge W, and a second deblocked descriptor beat where a pixel beat was
+       due at the ``clk`` edge W. The bit is set at W + 1 and cleared at
+       W + 2 by the second ``clk`` edge that sees the same pulse, so a read
+       30 cycles later shows 0. ERROR[1] and ERROR[2] alike.
+     - High
+     - A flop without reset for each bit holds the pulse for one ``clk``
+       edge, and the bit takes the clear only where the flop does not hold
+       it. Three spare flops and their gates in each database.
+     - The ERROR clear cases at the end of the bench's stream_errors run,
+       which fail on the earlier RTL; the change check and sign-off's
+       equivalence of each changed database
+   * - EC2
+     - The turnaround assertion fails only if ``cmd_start`` has not been high
+       within six edges of the final total. A design that registered
+       ``cmd_start`` at E6 presents the first read at E8 and passes.
+     - Medium
+     - The assertion reads the window reader's first read enable, registered
+       by E6 at the latest, so a turnaround of seven cycles fails it.
+     - A bad copy with the turnaround one cycle longer, on which the bench
+       must fail (``error-clear-turnaround-fault``)
+   * - EC3
+     - The 450-ps budget of ``scan_en`` bound nothing, since the func mode
+       holds it at 0 and the shift mode at 1. Timed in the shift mode, three
+       register clock flops on the first scan enable leaf of the hand-off
+       miss hold by 10.7 ps at FF.
+     - Medium
+     - The error clear databases' shift mode leaves ``scan_en`` free, the
+       budgets give its shift-mode figure (4000 ps outside, 5970 ps inside),
+       and the three flops take their scan enable through a spare buffer and
+       two inverters.
+     - Sign-off's shift-mode timing of the three error clear configurations

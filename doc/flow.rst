@@ -33,6 +33,10 @@ Databases
    * - Performance counters
      - ``.../counters``
      - The metal-change database, by an all-layer change from the counters copy's synthesis
+   * - Error clear change
+     - ``.../error_clear``, and the same folder under the grade's and the derivative's results
+     - The metal-change database, the grade's and the derivative's spare-cell databases, by spare
+       cells and rerouted nets
    * - 1.2 GHz grade
      - ``build/fast/flow/results/asap7/cdef_search/base``, and ``.../spare`` for its final
        database with spare clusters
@@ -112,6 +116,29 @@ the frozen design's clock, threshold, scan and reset checks), ``counters-formal-
 ``counters-top-bench`` the proofs' fault copies and the top-of-range bench, and
 ``signoff-counters`` the whole sign-off run. ``COUNTERS_LAYOUT_VARIANT`` keeps a trial's results
 apart from the default's.
+
+Error clear change
+------------------
+
+``error-clear-sources`` applies the metal change's patches and then those in
+``eco/error_clear`` to copies in ``build/error_clear/src``. ``error-clear-synth`` synthesizes the
+copy with the database's own settings, ``error-clear-equiv`` proves it equal to the copy and
+``error-clear-added`` lists the registers against the database's own synthesis. ``error-clear``
+connects the spare cells of the change table (``eco/error_clear/change.tsv``), routes the touched
+nets on M2 to M6, splices them and checks the result, then writes the final files and the GDS.
+``error-clear-timing`` times both modes at SS, FF and TT with the shift mode's SDC that times
+``scan_en`` (``constraints/error_clear/shift.sdc``), ``error-clear-layers`` lists the masks cut
+again, ``error-clear-check`` checks the change with the metal change before it, and
+``error-clear-checks`` runs it with the frozen design's clock, threshold, scan and reset checks.
+``error-clear-check-faults`` shows the change check failing on bad copies, ``error-clear-views``
+and ``error-clear-check-views`` write and read back the views, ``error-clear-picture`` draws the
+change and ``signoff-error-clear`` runs the whole sign-off. With the prefix ``fast-`` or
+``compact-`` the same targets run on the grade's or the derivative's spare-cell database with its
+own change table. ``error-clear-power-corners`` measures the three databases at SS, TT and FF.
+``error-clear-bench`` runs the bench's stream_errors run, which ends with the ERROR clear cases,
+and its workload run on the copy. ``error-clear-bench-faults`` runs the first on a copy without
+the RTL mend, which must fail, and the workload run on copies whose refinement turnaround is six
+and seven cycles, of which the second must fail.
 
 1.2 GHz grade
 -------------

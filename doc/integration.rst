@@ -152,7 +152,7 @@ arrival on.
      - ``clk``
      - 410 ps
      - 469 ps
-   * - ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+   * - ``rst_n`` in
      - ``clk``
      - 450 ps
      - 429 ps
@@ -163,7 +163,10 @@ arrival on.
 
 The budget inside the block is the period less the external delay and the 30-ps setup
 uncertainty. In shift mode every port has 4000 ps outside, on ``reg_clk`` for ``axil_*`` and
-``reg_rst_n`` and on ``clk`` for the others. Every output comes from a register, and no input
+``reg_rst_n`` and on ``clk`` for the others, which leaves 5970 ps inside. ``scan_en``,
+``scan_in`` and ``scan_out`` have that budget alone, since the func mode holds them off. The
+error clear databases time ``scan_en`` in shift mode to every scan flop and clock gate test
+enable. The databases before them hold it at 1 there, so their scan enable is not timed. Every output comes from a register, and no input
 reaches an output without one.
 
 The SDC views (Views section) give the same budgets as figures against the clock ports, one file
@@ -412,7 +415,7 @@ Scan
 ----
 
 The block is full scan with eight chains, from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` is
-held at 1 in shift mode and at 0 in func mode. It is also the test enable of the four clock
+1 while the chains shift and 0 in func mode. It is also the test enable of the four clock
 gates, which are open during shift. Both clocks shift at 100 MHz, and the 20 ps rule of the clock
 ports applies in shift mode too.
 

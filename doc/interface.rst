@@ -515,7 +515,12 @@ Requests that meet
    * - Enable written 0 as a superblock starts
      - The superblock starts if enable was 1 before its start edge.
    * - An ERROR clear at the edge of a new error of the same kind
-     - The bit stays set.
+     - The bit stays set. A clear removes every error before the ``clk`` edge
+       at which its write takes effect, and none from that edge on. The edge
+       of a beat count error is the ``clk`` edge that takes the offending beat,
+       and that of a realignment the ``clk`` edge after the one that completes
+       the later part. The databases before the error clear change lose an
+       error at that edge.
    * - A register reset while commit is 1
      - The copy takes place whole, if the core starts a frame-start superblock
        at or before the ``clk`` edge at which the register file clears, or not

@@ -94,7 +94,11 @@ the grid row and list length, keeps the best pairs and picks each refinement
 neighbour. The best-error compare and select takes one cycle. From the
 registered final error of one refinement pass to the first window read of the
 next takes at most six cycles. Assertions in ``candidate_sched`` check both
-latencies in every simulation.
+latencies in every simulation. The turnaround assertion counts from the edge
+that registers the final total to the edge that registers the next pass's first
+window read enable, so a turnaround of seven cycles fails it. In the RTL before
+the error clear change it bounds the next command instead, which fails only at
+about eight cycles.
 
 The register file holds the pending configuration, which the scheduler copies
 into its shadow registers at a frame start. The result stream sends the header,
@@ -360,7 +364,11 @@ exactly two ``clk`` cycles, so exactly one ``reg_clk`` edge sees it, unless a
 core reset cuts it short. Commit then may stay 1, as the interface
 specification's table of requests that meet gives. The error
 clear pulses of the register file last one ``reg_clk`` cycle and are seen by two
-``clk`` edges, which is harmless. Status goes back to the register file directly.
+``clk`` edges. Each ERROR bit takes its clear at the first of them only, through
+a flop that holds the pulse for one edge (``err_clear_seen``, without reset), so
+that an error registered at the edge at which the write takes effect stays set.
+The error clear databases carry this. The databases before them clear at both
+edges and lose such an error. Status goes back to the register file directly.
 
 
 Resets
@@ -399,7 +407,7 @@ Modes, scan and clock gating
 Mode        Clocks                           Held
 ==========  ===============================  ===============
 func        clk 909 ps, reg_clk 1818 ps      scan_en = 0
-shift       clk and reg_clk 10 ns (100 MHz)  scan_en = 1
+shift       clk and reg_clk 10 ns (100 MHz)  scan_en = 1 to shift, 0 to capture
 ==========  ===============================  ===============
 
 Full scan is inserted after synthesis by the project's own scripts. The flops
@@ -528,8 +536,8 @@ uncertainty is 30 ps.
    * - Deblocked stream inputs to the first register, and ``dbk_ready``
      - 320 ps
      - 909 - 320 - 30 = 559 ps
-   * - Source stream inputs, ``rst_n``, ``scan_en`` and ``scan_in`` to the
-       first register, and ``src_ready``
+   * - Source stream inputs and ``rst_n`` to the first register, and
+       ``src_ready``
      - 450 ps
      - 909 - 450 - 30 = 429 ps
    * - Result stream outputs from their registers, and ``res_ready``
@@ -541,6 +549,15 @@ uncertainty is 30 ps.
    * - Crossings between ``reg_clk`` and ``clk``
      -
      - 909 - 50 = 859 ps, hold 28 ps
+   * - ``scan_en`` to every scan flop and clock gate test enable, ``scan_in``
+       and ``scan_out``, in the shift mode at 100 MHz
+     - 4000 ps
+     - 10000 - 4000 - 30 = 5970 ps
+
+``scan_en`` and the scan ports are held off in the func mode and have no budget
+there. ``scan_en`` switches between shift and capture in the shift mode, and
+the error clear databases time it there. The databases before them hold it at 1
+in the shift mode, so their scan enable is not timed in either mode.
 
 Every ready and valid output comes from a register, and no input reaches an
 output without one. The budgets leave no room for such a path (450 + 450 ps on

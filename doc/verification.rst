@@ -201,6 +201,13 @@ against the goal of 17,900.
        both streams, a descriptor in mid-part, a descriptor with last on each stream, a short source part,
        and a core reset while the deblocked stream is one superblock ahead of the source stream
      - DR3
+   * - ``+test=stream_errors``, its last part in the error clear databases' bench only
+     - After a core reset, for each ERROR bit with the other two set, a write of 1 to that bit with
+       ``bready`` high, and a new error of the same kind whose edge falls one ``clk`` edge before, at and
+       after the edge W at which the write takes effect. The run checks that the error fell at the intended edge and that the read
+       was accepted at the first ``reg_clk`` edge after the response, then reads ERROR there and 30 cycles
+       later. An error before W must read cleared, at W or after it set, and the other two bits set.
+     - EC1
    * - ``+test=reset_core``
      - A result held back by ``res_ready`` until the summary of the next superblock waits for the result
        stream, a core reset while a result is half sent under back-pressure, with beats offered on both pixel
@@ -610,7 +617,8 @@ Not covered
 - The start edge of a superblock is not visible, so a commit, enable change or register reset at that exact
   edge is not aimed at. The commit run reaches the copy edge only through repeated writes.
 - An ERROR clear at the edge of a new error of the same kind (a row of the interface's table of requests
-  that meet) is not tested. A core reset during a copy and a register reset while commit is 1 are tested
+  that meet) is tested in the error clear databases' bench alone, since the earlier RTL loses the error.
+  A core reset during a copy and a register reset while commit is 1 are tested
   by the extra bench only, on the RTL at the default ``LANES``, from a known start state and at the
   minimum reset lengths. The shadow set's reset values after a core reset during a copy cannot be seen at
   the ports, since every superblock is dropped until a copy replaces them, and are not checked.
