@@ -38,3 +38,6 @@ counters-01-sizing,counters layout with padding routed; new logic sized for idea
 counters-02-interval,resize stage and anchors; interval compare and clock leaves in five steps (flow timing),5.8 ps,0 ps,7.4 ps,-,0 router violations,-
 counters-03-first-signoff,patch with proofs and port buffers; whole sign-off run (clocks failed: port skew 55.5 ps against 45.45 ps),6.2 ps (flow timing),0 ps,7.4 ps (flow timing),-,0 router violations,-
 counters-04-early-leaf,overflow clock buffers on the earliest leaf in reach; clocks group only (port skew 51.1 ps against 45.45 ps),6.0 ps (flow timing),0 ps,7.4 ps (flow timing),-,0 router violations,-
+error-clear-01-hand-off,metal-only change on the metal-change database (12 spare cells; 32 nets on M2 to M6); whole sign-off PASS,16.7 ps,0 ps,7.3 ps,-,0 router violations,8623.4 um2 cells
+error-clear-01-grade,metal-only change on the grade's spare-cell database (12 spare cells; 31 nets); whole sign-off PASS,18.2 ps,0 ps,8.2 ps,-,0 router violations,8283.0 um2 cells
+error-clear-01-derivative,metal-only change on the derivative's spare-cell database (16 spare cells; 34 nets); whole sign-off PASS,22.4 ps,0 ps,7.8 ps,-,0 router violations,8267.3 um2 cells

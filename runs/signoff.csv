@@ -25,6 +25,20 @@ cdef_search_compact,setup_slack_ns,0.022363
 cdef_search_compact,synth_cells,51544
 cdef_search_compact,timed_endpoints,43664
 cdef_search_compact,wire_length_um,466387
+cdef_search_compact_error_clear,bench_sb_cycles,11310
+cdef_search_compact_error_clear,cell_area_um2,8267.3
+cdef_search_compact_error_clear,cells_start_changed,0
+cdef_search_compact_error_clear,core_area_um2,36770.8
+cdef_search_compact_error_clear,die_area_um2,38453.5
+cdef_search_compact_error_clear,excepted_endpoints,0
+cdef_search_compact_error_clear,exceptions,1
+cdef_search_compact_error_clear,hold_slack_ns,0.007823
+cdef_search_compact_error_clear,period_ns,0.909
+cdef_search_compact_error_clear,power_mw,98.8348
+cdef_search_compact_error_clear,setup_slack_ns,0.022363
+cdef_search_compact_error_clear,synth_cells,50958
+cdef_search_compact_error_clear,timed_endpoints,53826
+cdef_search_compact_error_clear,wire_length_um,466522
 cdef_search_eco,bench_sb_cycles,11310
 cdef_search_eco,cell_area_um2,8510.01
 cdef_search_eco,cell_changes,33705
@@ -40,6 +54,20 @@ cdef_search_eco,setup_slack_ns,0.017645
 cdef_search_eco,synth_cells,50667
 cdef_search_eco,timed_endpoints,43660
 cdef_search_eco,wire_length_um,480590
+cdef_search_error_clear,bench_sb_cycles,11310
+cdef_search_error_clear,cell_area_um2,8623.38
+cdef_search_error_clear,cells_start_changed,0
+cdef_search_error_clear,core_area_um2,51735.3
+cdef_search_error_clear,die_area_um2,53775.8
+cdef_search_error_clear,excepted_endpoints,0
+cdef_search_error_clear,exceptions,1
+cdef_search_error_clear,hold_slack_ns,0.007263
+cdef_search_error_clear,period_ns,0.909
+cdef_search_error_clear,power_mw,98.6884
+cdef_search_error_clear,setup_slack_ns,0.016725
+cdef_search_error_clear,synth_cells,50184
+cdef_search_error_clear,timed_endpoints,53826
+cdef_search_error_clear,wire_length_um,481677
 cdef_search_fast,bench_sb_cycles,11310
 cdef_search_fast,cell_area_um2,8283.03
 cdef_search_fast,core_area_um2,51735.3
@@ -53,6 +81,20 @@ cdef_search_fast,setup_slack_ns,0.017793
 cdef_search_fast,synth_cells,52641
 cdef_search_fast,timed_endpoints,43664
 cdef_search_fast,wire_length_um,474400
+cdef_search_fast_error_clear,bench_sb_cycles,11310
+cdef_search_fast_error_clear,cell_area_um2,8283.03
+cdef_search_fast_error_clear,cells_start_changed,0
+cdef_search_fast_error_clear,core_area_um2,51735.3
+cdef_search_fast_error_clear,die_area_um2,53775.8
+cdef_search_fast_error_clear,excepted_endpoints,0
+cdef_search_fast_error_clear,exceptions,1
+cdef_search_fast_error_clear,hold_slack_ns,0.008223
+cdef_search_fast_error_clear,period_ns,0.833
+cdef_search_fast_error_clear,power_mw,108.023
+cdef_search_fast_error_clear,setup_slack_ns,0.018168
+cdef_search_fast_error_clear,synth_cells,52117
+cdef_search_fast_error_clear,timed_endpoints,53826
+cdef_search_fast_error_clear,wire_length_um,474614
 cdef_search_lp,bench_sb_cycles,11310
 cdef_search_lp,cell_area_um2,8510.01
 cdef_search_lp,cells_placed_changed,0
