@@ -159,19 +159,15 @@ signoff: final-def gds own-checks eco eco-checks lp lp-checks spare spare-checks
 	$(SIGNOFF) run $(COUNTERS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_counters || status=1; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_fast || status=1; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_compact || status=1; \
-	for config in $(TOP)_error_clear $(TOP)_fast_error_clear $(TOP)_compact_error_clear; do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config || status=1; \
-	done; \
-	$(MAKE) --no-print-directory power-corners fast-power-corners compact-power-corners error-clear-power-corners \
-		|| status=1; \
+	$(MAKE) --no-print-directory error-clear-signoff-runs || status=1; \
+	$(MAKE) --no-print-directory power-corners fast-power-corners compact-power-corners || status=1; \
 	$(MAKE) --no-print-directory lp-targets || status=1; \
 	$(MAKE) --no-print-directory views eco-views lp-views spare-views metal-views counters-views fast-views compact-views \
-		error-clear-views fast-error-clear-views compact-error-clear-views || status=1; \
+		|| status=1; \
 	for views in $(FLOW_VIEWS) $(FLOW_VIEWS)_eco $(FLOW_VIEWS)_lp $(FLOW_VIEWS)_spare $(FLOW_VIEWS)_metal $(FLOW_VIEWS)_counters; do \
 	  $(MAKE) --no-print-directory check-views VIEWS_DIR=$$views || status=1; \
 	done; \
-	$(MAKE) --no-print-directory fast-check-views compact-check-views error-clear-check-views \
-		fast-error-clear-check-views compact-error-clear-check-views || status=1; \
+	$(MAKE) --no-print-directory fast-check-views compact-check-views || status=1; \
 	exit $$status
 
 # drop maps of the last whole run; its static analysis runs at the typical 0.7 V

@@ -350,33 +350,33 @@ error-clear-picture: $(ERROR_CLEAR_RESULTS)/6_final.def scripts/metal_map.py eco
 	python3 scripts/metal_map.py $< $(FLOW_PICTURES)/error-clear.png --cells $(ERROR_CLEAR_RESULTS)/clear_cells.tsv \
 	  --nets $(ERROR_CLEAR_RESULTS)/touched_nets.txt
 
-# The three changed databases with their own checks and whole sign-off runs, then their power
-# and views. The steps go on when one fails, and the target fails if any step did.
-.PHONY: signoff-error-clear-all
+# The three changed databases' whole sign-off runs, then their power and views, as make signoff
+# runs them; signoff-error-clear-all builds and checks the databases first.
+ERROR_CLEAR_CONFIGS = $(TOP)_error_clear $(TOP)_fast_error_clear $(TOP)_compact_error_clear
 
-signoff-error-clear-all:
+.PHONY: error-clear-signoff-runs signoff-error-clear-all
+
+error-clear-signoff-runs:
 	@status=0; \
-	for step in error-clear error-clear-checks fast-error-clear fast-error-clear-checks \
-	    compact-error-clear compact-error-clear-checks; do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
-	done; \
-	for config in $(TOP)_error_clear $(TOP)_fast_error_clear $(TOP)_compact_error_clear; do \
+	for config in $(ERROR_CLEAR_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory error-clear-power-corners || status=1; \
-	for step in error-clear-views fast-error-clear-views compact-error-clear-views error-clear-check-views \
-	    fast-error-clear-check-views compact-error-clear-check-views; do \
+	for step in error-clear-power-corners error-clear-views fast-error-clear-views compact-error-clear-views \
+	    error-clear-check-views fast-error-clear-check-views compact-error-clear-check-views; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
+
+signoff-error-clear-all: error-clear error-clear-checks fast-error-clear fast-error-clear-checks compact-error-clear \
+		compact-error-clear-checks
+	+$(MAKE) --no-print-directory error-clear-signoff-runs
 
 # The bench on the error clear copy, built as sign-off builds it but without optimization, which
 # builds in about a minute where the optimized build takes twenty. The stream_errors run ends
 # with the ERROR clear cases. Bad copies show that the bench fails on the RTL without the mend
 # and on a refinement turnaround one cycle over six, and passes at six.
 ERROR_CLEAR_BENCH = $(ERROR_CLEAR_BUILD)/bench
-ERROR_CLEAR_BENCH_FLAGS = --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style -j 3 \
-	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+ERROR_CLEAR_BENCH_FLAGS = $(TB_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 ERROR_CLEAR_BENCH_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ERROR_CLEAR_BENCH_FILES = $(addprefix rtl/,$(notdir $(RTL_FILES))) model/cdef_model_pkg.sv tb/cdef_search_tb.sv
 

@@ -67,6 +67,10 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
+# This is the metal change's connect script with another choice of spare cells, kept as a copy
+# so that the metal-change database is rebuilt by its own script unchanged. A second change
+# must skip the spares that the first used, and cells of one bit share one cluster.
+
 # Spare cells by cluster and role. A cluster counts when all its cells are still free: every
 # input on the cluster's own tie nets and no output connected, as the spare-cell stage left them.
 proc spare_free { inst cluster } {
